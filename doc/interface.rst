@@ -1,0 +1,297 @@
+======================================
+PME Force Unit: Interface Specification
+======================================
+
+1 Overview
+==========
+
+The ``pme`` block is one interlaced particle-mesh Ewald force unit. It receives
+particle records and configuration packets on a 128-bit stream in the network
+clock domain, exchanges real-space grids and spectra with the chip's FFT engine
+over a 256-bit credit link in the core clock domain, and returns one 128-bit
+force record per gathered particle on the network side. This document gives
+everything that is visible at the ports. The arithmetic that produces each
+field is given in the plan (PME Force Unit: Design Plan, section 3), and the
+Python reference model implements both documents bit for bit.
+
+2 Ports
+=======
+
+The ports are listed below. Every output is driven from a register, and every
+input except the clocks and ``scan_en`` is captured by a register at the pin.
+
+.. table:: Port list
+
+   =================  ===  =====  =========  ===============================================
+   Port               Dir  Width  Clock      Function
+   =================  ===  =====  =========  ===============================================
+   ``clk``            in   1                 core clock, 937.5 ps
+   ``rst_n``          in   1      clk        core reset, synchronous, active low
+   ``net_clk``        in   1                 network clock, 1250 ps, asynchronous to clk
+   ``net_rst_n``      in   1      net_clk    network reset, synchronous, active low
+   ``net_in_valid``   in   1      net_clk    input record valid
+   ``net_in_ready``   out  1      net_clk    input record accepted when valid is high
+   ``net_in_config``  in   1      net_clk    record is a configuration packet
+   ``net_in_data``    in   128    net_clk    particle record or configuration packet
+   ``net_out_valid``  out  1      net_clk    force record valid
+   ``net_out_ready``  in   1      net_clk    force record taken when valid is high
+   ``net_out_data``   out  128    net_clk    force record
+   ``fft_tx_valid``   out  1      clk        beat to the FFT engine
+   ``fft_tx_last``    out  1      clk        last beat of a transmit transfer
+   ``fft_tx_data``    out  256    clk        real-space or spectral beat
+   ``fft_tx_credit``  in   1      clk        one transmit credit returned by the engine
+   ``fft_rx_valid``   in   1      clk        beat from the FFT engine
+   ``fft_rx_last``    in   1      clk        last beat of a receive transfer
+   ``fft_rx_data``    in   256    clk        spectral or potential beat
+   ``fft_rx_credit``  out  1      clk        one receive credit returned to the engine
+   ``scan_en``        in   1                 scan shift enable
+   ``scan_in``        in   9                 scan chain inputs, 0 to 7 on clk, 8 on net_clk
+   ``scan_out``       out  9                 scan chain outputs
+   =================  ===  =====  =========  ===============================================
+
+Both streams on the network side use a valid/ready handshake. A transfer takes
+place on a rising edge of ``net_clk`` where valid and ready are both high. Valid
+must not depend on ready, and the sender must hold a record stable until it is
+taken.
+
+3 Records and packets
+=====================
+
+3.1 Particle record
+-------------------
+
+A record with ``net_in_config`` low is a particle. Its fields are given below.
+Coordinates are unsigned with 16 fraction bits in the length unit of the
+simulation. The charge is a signed two's complement value with 16 fraction bits.
+
+.. table:: Particle record
+
+   ==========  ======  ===========================================
+   Bits        Field   Format
+   ==========  ======  ===========================================
+   [31:0]      x       unsigned, 16 fraction bits
+   [63:32]     y       unsigned, 16 fraction bits
+   [95:64]     z       unsigned, 16 fraction bits
+   [127:96]    q       signed, 16 fraction bits
+   ==========  ======  ===========================================
+
+3.2 Configuration packets
+-------------------------
+
+A record with ``net_in_config`` high is a configuration packet. Bits [3:0]
+select its type, as listed below. Bits not named in the table are ignored.
+
+.. table:: Configuration packets
+
+   ====  ===========  =================================================================
+   Type  Name         Fields
+   ====  ===========  =================================================================
+   0     no operation none
+   1     origin       [36:32] origin x, [44:40] origin y, [52:48] origin z, in mesh cells
+   2     scale        [63:32] grid scale, unsigned, 24 fraction bits, mesh cells per length unit
+   3     mode         [33:32] 0 clear and spread, 1 transform, 2 gather, 3 no operation
+   4     influence    [14:4] pair index P, [95:64] value 2P, [127:96] value 2P+1
+   5-15  reserved     treated as no operation
+   ====  ===========  =================================================================
+
+The influence table holds 4,096 signed 32-bit values, one for each point of the
+tile's part of the spectrum (section 5.2). Its memory word ``w`` holds values
+4w to 4w+3, so a word is written by two packets. A packet with an even pair
+index is held in a staging register. A packet with an odd pair index writes
+word P/2 with its own two values in the upper half and the staged values in the
+lower half. The staging register is cleared by ``rst_n``. The table is not
+cleared by either reset.
+
+3.3 Force record
+----------------
+
+One force record leaves for every particle of a gather phase, in the order in
+which the particles arrived. Its fields are signed two's complement values.
+
+.. table:: Force record
+
+   ==========  ========  ==================================================
+   Bits        Field     Meaning
+   ==========  ========  ==================================================
+   [31:0]      Fx        force on the particle along x
+   [63:32]     Fy        force along y
+   [95:64]     Fz        force along z
+   [127:96]    energy    charge times the averaged potential at the particle
+   ==========  ========  ==================================================
+
+4 Operation
+===========
+
+4.1 Phases
+----------
+
+A time step is driven by three mode packets. The block runs the phases below in
+order. Cycle counts are for two lanes per grid.
+
+.. table:: Phases of a time step
+
+   =====================  ==============================================  ==============================
+   Phase                  Started by                                      Length
+   =====================  ==============================================  ==============================
+   clear                  mode packet, clear and spread                   256 cycles
+   spread                 end of the clear                                32 cycles per particle
+   send                   mode packet, transform                          1,024 beats out
+   k-space pass           end of the send                                 4,096 beats in and 4,096 out
+   receive                end of the k-space pass                         1,024 beats in
+   gather                 mode packet, gather                             32 cycles per particle
+   =====================  ==============================================  ==============================
+
+The three packets of a mode are applied only in order of arrival. Particles are
+sent by the network twice, once after the clear-and-spread packet and once
+after the gather packet.
+
+4.2 Admission of records
+------------------------
+
+The record at the head of the input FIFO is handled as follows.
+
+* A configuration packet waits until the current phase has finished, and is
+  then applied and removed. The phase has finished when, for the mode last
+  applied:
+
+  - clear and spread: the clear is done, the particle buffers, the spline unit
+    and the lanes are empty, and the last spread write has landed;
+  - transform: the last potential beat has been written;
+  - gather: the particle buffers, the spline unit and the lanes are empty, and
+    the last force record has been written into the force FIFO;
+  - no mode applied since a reset: at once.
+
+* A particle record is moved into the particle buffers if the mode last applied
+  is clear-and-spread or gather and its clear is done. It waits while the clear
+  of a clear-and-spread packet runs, or while the particle buffers are full.
+* A particle record is removed and discarded if the mode last applied is
+  transform, or no mode has been applied since a reset (section 6).
+
+Configuration packets are never placed in the particle buffers. A gather
+particle enters the lanes only when a place for its force is reserved in the
+force FIFO, and no particle enters the lanes unless it can run all its cycles
+without a stall.
+
+4.3 Requests that meet
+----------------------
+
+The outcome where two requests meet on one resource is given below.
+
+.. table:: Outcomes of colliding requests
+
+   =====================================================  =================================================
+   Case                                                   Outcome
+   =====================================================  =================================================
+   Two particles contribute to one grid point in spread   both contributions are added; the order is free
+                                                          because the addition wraps modulo 2^32
+   Back-to-back particles on one grid word, at any        the later read takes the earlier sum by
+   distance inside the read-modify-write window           forwarding; the result equals sequential updates
+   An earlier access in the window was masked (off tile)  it does not forward, and the later read uses
+                                                          the memory word
+   Mode packet directly behind the last particle          applied after that particle's last write lands
+   Gather packet directly behind the transform packet     applied after the last potential beat is written
+   Influence packet during the k-space pass               applied after the pass and the receive end
+   Clear-and-spread packet during a gather                applied after the last force is in the force FIFO
+   Particle directly behind a clear-and-spread packet     waits until the clear is done, then is spread
+   Particle outside a spread or gather phase              discarded
+   fft_tx_credit and a transmitted beat in one cycle      the credit count is unchanged
+   fft_rx_valid without a credit held by the engine       protocol error; the beat may be lost
+   =====================================================  =================================================
+
+5 FFT link
+==========
+
+5.1 Credits
+-----------
+
+Both directions use one credit per beat. The transmit side holds no credit
+after ``rst_n`` and sends a beat only while it holds one. Each cycle with
+``fft_tx_credit`` high adds one credit. The engine must not hand out more than
+63 credits at once.
+
+The receive side has a buffer of 8 beats. After ``rst_n`` the block returns its
+8 credits on ``fft_rx_credit``, one per cycle, and then one for each beat that
+leaves the buffer. The engine sends a beat only while it holds a credit.
+
+The engine's end of the link is reset by the same ``rst_n`` as the block. This
+is an integration rule: while ``rst_n`` is low the block drives
+``fft_tx_valid`` and ``fft_rx_credit`` low and ignores ``fft_rx_valid`` and
+``fft_tx_credit``.
+
+5.2 Transfers and beat layouts
+------------------------------
+
+Four transfers run in each transform. The block marks the last beat of each of
+its own transfers with ``fft_tx_last``. A receive transfer ends after its
+stated beat count, or earlier at a beat that carries ``fft_rx_last``.
+
+.. table:: Transfers of a transform
+
+   ===============  =========  =====  ===================
+   Transfer         Direction  Beats  Layout
+   ===============  =========  =====  ===================
+   charge grids     to engine  1,024  real-space beat
+   spectra          from       4,096  spectral beat
+   scaled spectra   to engine  4,096  spectral beat
+   potential grids  from       1,024  real-space beat
+   ===============  =========  =====  ===================
+
+A real-space beat carries whole grid words. Beat ``n`` (0 to 1,023) belongs to
+grid A for n < 512 and to grid B otherwise. With ``m`` = n mod 512, it covers
+local z = m[2:0] and z + 8, local y = m[6:3], and local x = 4 m[8:7] + i for
+i = 0 to 3. The point (x, y, z + 8h) is in bits [64i + 32h + 31 : 64i + 32h].
+
+A spectral beat carries one point of each grid. Beat ``m`` (0 to 4,095) is the
+spectral point with local indices kx = m[3:0], ky = m[7:4], kz = m[11:8]. Bits
+[31:0] and [63:32] are the real and imaginary parts for grid A, [95:64] and
+[127:96] those for grid B. Bits [255:128] are sent as zero and ignored on
+receipt.
+
+6 Resets
+========
+
+Each reset is synchronous and active low, and clears its own domain. The
+minimum lengths below cover the port register and the reset fan-out register
+of each domain.
+
+.. table:: Resets
+
+   ==============  =================  ========================================================
+   Reset           Minimum length     Effect
+   ==============  =================  ========================================================
+   ``rst_n``       4 clk cycles       clears the core: sequencer, particle buffers, spline,
+                                      lanes, bank units, k-space unit, force unit, FFT link
+   ``net_rst_n``   4 net_clk cycles   clears the network side and empties both FIFOs
+   ==============  =================  ========================================================
+
+A core reset alone stops the core side of both FIFOs, which neither reads nor
+writes until the reset ends. Their contents are kept, so records in the input
+FIFO stay there and ``net_in_ready`` follows the input FIFO's space, and force
+records already in the force FIFO still leave on ``net_out``. After a core
+reset the block has no mode applied. Particle records that reach the head are
+discarded, and transform and gather packets are removed without effect, until a
+clear-and-spread packet is applied. Origin, scale and influence packets are
+applied as usual. The charge grids, potential grids and influence table are not
+cleared.
+
+A network reset alone empties both FIFOs through a request and acknowledge
+handshake with the core side, so that no synchronizer samples a pointer while it
+is cleared. On the request the core ends a spread or gather phase: it discards
+the particle buffers, lets the particle in the lanes finish without writing its
+force, and returns to the state with no mode applied. A transform that is
+running completes unchanged. ``net_in_ready`` and ``net_out_valid`` stay low
+from the first edge at which ``net_rst_n`` is seen low until the handshake has
+ended, which takes at most 120 clk cycles plus 12 net_clk cycles after
+``net_rst_n`` rises.
+
+Both resets together clear both domains. The handshake then completes while
+``rst_n`` is still low or after it rises.
+
+7 Scan
+======
+
+In shift mode (``scan_en`` high) every flip-flop is on one of nine chains.
+Chains 0 to 7 hold the flip-flops of ``clk`` and chain 8 those of ``net_clk``.
+Every clock gate is open while ``scan_en`` is high. No chain ends on the first
+stage of a synchronizer. The chains are inserted after synthesis, so in the RTL
+``scan_out`` is driven low.

@@ -1,0 +1,404 @@
+=============================
+PME Force Unit: Design Plan
+=============================
+
+1 Design
+========
+
+The block is one interlaced particle-mesh Ewald force unit of a molecular
+dynamics accelerator. The chip carries eight of them. Each owns a 16x16x16 tile
+of the 32x32x32 global mesh. Particles are spread into two charge grids, grid B
+sitting half a cell off grid A on every axis. Both grids go to the chip's FFT
+engine, their spectra are scaled by the influence function in the k-space unit
+(grid B's also by its half-cell phase factor), and the returned potentials are
+gathered into one averaged force per particle. The block is closed flat as one
+level, ``pme``, on ASAP7 with the approved cell list at 937.5 ps.
+
+The ports, packets, beat layouts and reset behaviour are given in the interface
+specification (PME Force Unit: Interface Specification). This document gives the
+arithmetic, the organization of the units and the physical plan.
+
+2 Parameters
+============
+
+The design has one sizing parameter, listed below.
+
+.. table:: Parameters
+
+   ==================  =======  =====  ==================================================
+   Name                Values   Set    Effect
+   ==================  =======  =====  ==================================================
+   ``LANES_PER_GRID``  1, 2, 4  2      spread and gather take 64/LANES_PER_GRID cycles
+                                       per particle
+   ==================  =======  =====  ==================================================
+
+3 Arithmetic
+============
+
+All shifts are arithmetic (rounding toward minus infinity) and every result is
+kept to the stated width by dropping high bits, so sums and products wrap. The
+notation ``a >>> n`` is an arithmetic right shift and ``wrapN(v)`` keeps the
+low N bits of v as a signed value.
+
+3.1 Mesh coordinates
+--------------------
+
+For each axis with coordinate c and grid scale s (interface section 3):
+
+* u = wrap32((c * s) >>> 24), unsigned, 16 fraction bits, in mesh cells.
+* Grid A uses u, grid B uses u - 32768 (half a cell), both modulo 2^32.
+* The cell index is g = u[20:16] (modulo 32) and the fraction is T = u[15:0].
+* The footprint points are g - 1 + j for j = 0 to 3, modulo 32.
+* With tile origin o on that axis, the local index of point j is
+  l_j = (g - 1 + j - o) mod 32, a 5-bit value. The point is inside the tile
+  when l_j < 16. A point is in the tile when its local indices on all three
+  axes are.
+
+3.2 Spline weights
+------------------
+
+Weights and derivatives are 18-bit signed values with 16 fraction bits. With
+T as above (0 to 65535) and S = 65536 - T:
+
+.. table:: Weight polynomials
+
+   =========  ================================================================
+   Term       Integer computation
+   =========  ================================================================
+   t2         (T * T) >> 16
+   t3         (t2 * T) >> 16
+   s2         (S * S) >> 16
+   s3         (s2 * S) >> 16
+   w0         (s3 * 10923) >> 16
+   w1         ((3 t3 - 6 t2 + 262144) * 10923) >> 16
+   w2         ((-3 t3 + 3 t2 + 3 T + 65536) * 10923) >>> 16
+   w3         (t3 * 10923) >> 16
+   d0         -(s2 >> 1)
+   d1         (3 t2 - 4 T) >>> 1
+   d2         (-3 t2 + 2 T + 65536) >>> 1
+   d3         t2 >> 1
+   =========  ================================================================
+
+Weight w_j and derivative d_j belong to footprint point j. Grid A needs weights
+and derivatives. Grid B needs weights only, because gather uses grid A's
+footprint, weights and derivatives on both potential grids: after the half-cell
+phase factor, grid B's potential refers to grid A's points.
+
+3.3 Spread
+----------
+
+For footprint point (i, j, k) of one grid, with that grid's weights wx, wy, wz
+on the three axes and charge q:
+
+* f_jk = (wy_j * wz_k) >>> 16, 18 bits
+* r_jk = wrap32((q * f_jk) >>> 16)
+* c_ijk = wrap32((r_jk * wx_i) >>> 16)
+* grid[l] = wrap32(grid[l] + c_ijk) if the point is in the tile, where l is
+  its local index; otherwise nothing is written.
+
+3.4 K-space pass
+----------------
+
+For spectral point m (interface section 5.2), the global wavenumber on each axis
+is k = (o + local) mod 32, and its signed value is k - 32 when k >= 16. With p
+the sum of the three signed wavenumbers, C = cos_table(p) and S = sin_table(p)
+are 18-bit values with 16 fraction bits, where cos_table(p) = round(65536
+cos(pi p / 32)) and sin_table(p) = round(65536 sin(pi p / 32)). The quarter
+wave is listed below; the rest follows from symmetry.
+
+.. table:: Quarter-wave phase table, round(65536 cos(pi p / 32))
+
+   ===  =====  ===  =====  ===  =====  ===  =====  ===  =====
+   p    value  p    value  p    value  p    value  p    value
+   ===  =====  ===  =====  ===  =====  ===  =====  ===  =====
+   0    65536  4    60547  8    46341  12   25080  16   0
+   1    65220  5    57798  9    41576  13   19024
+   2    64277  6    54491  10   36410  14   12785
+   3    62714  7    50660  11   30893  15   6424
+   ===  =====  ===  =====  ===  =====  ===  =====  ===  =====
+
+With G the influence value of point m and (Ar, Ai), (Br, Bi) the received
+spectra:
+
+* Ar' = wrap32((Ar * G) >>> 24), Ai' = wrap32((Ai * G) >>> 24)
+* Pr = wrap32((Br * C + Bi * S) >>> 16), Pi = wrap32((Bi * C - Br * S) >>> 16)
+* Br' = wrap32((Pr * G) >>> 24), Bi' = wrap32((Pi * G) >>> 24)
+
+The sums inside Pr and Pi are formed at full width before the shift. The phase
+factor is exp(-i pi p / 32), which refers grid B's spectrum to grid A's points.
+
+3.5 Gather
+----------
+
+Gather uses grid A's footprint, weights w and derivatives d for both grids.
+For each lane and each row (j, k) of its points, over the in-tile points i of
+the row, with phi the potential read from that lane's grid:
+
+* S0 = wrap32(sum of (phi * wx_i) >>> 16), S1 = wrap32(sum of (phi * dx_i) >>> 16)
+* fe = (wy_j * wz_k) >>> 16, fy = (dy_j * wz_k) >>> 16, fz = (wy_j * dz_k) >>> 16
+* E += (S0 * fe) >>> 16, Gx += (S1 * fe) >>> 16, Gy += (S0 * fy) >>> 16,
+  Gz += (S0 * fz) >>> 16, each accumulator wrapping at 32 bits.
+
+A row with no in-tile point adds nothing. Each sum may be kept in carry-save
+form, since a wrapped sum is the same whatever the order.
+
+3.6 Force
+---------
+
+The force unit adds the four accumulators of every lane of both grids (wrap32),
+averages them with ``>>> 1`` and scales them:
+
+* qs = wrap32((q * s) >>> 24)
+* energy = wrap32((q * E_avg) >>> 16)
+* Fx = wrap32(-((qs * Gx_avg) >>> 16)), and alike for Fy and Fz.
+
+4 Grid memory
+=============
+
+4.1 Bank map
+------------
+
+Each grid has 8 banks of 256 words of 64 bits. Local point (x, y, z) is held in
+bank {z[1], x[1:0]}, word {x[3:2], y[3:0], z[2], z[0]}, bits [32h+31:32h] with
+h = z[3]. Four consecutive local indices on an axis take each value of their low
+two bits once, so a footprint holds two z values of each z[1] and never both
+halves of one word.
+
+4.2 Lane schedule
+-----------------
+
+With two lanes per grid, lane L of a grid takes the footprint's two z values
+whose local z[1] equals L. It visits them in footprint order, and within each,
+the four y values in footprint order, so one row (one y and z) takes four
+cycles. In cycle c of a row it visits the footprint x whose local x[1:0] equals
+c. A lane therefore reads bank {L, c} in cycle c of each row, and every bank
+once in four cycles. Off-tile points take their cycle like any other, with the
+write suppressed and, in gather, no contribution.
+
+With four lanes per grid, lane L takes the points with local z[1] = L[1] and
+local x[1] = L[0], in rows of two cycles, visiting x[0] = c in cycle c. With one
+lane per grid, the lane takes all four z values in footprint order, in rows of
+four cycles.
+
+4.3 Read-modify-write and forwarding
+------------------------------------
+
+A spread write of a point lands exactly five cycles after its read. The edges
+are: read edge of the macro, read register beside the macro, lane register, sum
+register, write register beside the macro, write edge. Reads and writes of one
+cycle fall on different banks, because the write visits bank c - 5 mod 4 when
+the read visits bank c. The write register holds the whole word: the updated
+half and the other half as read.
+
+The only access that can still be in flight to the same word is the one four
+cycles earlier on the same bank, and this happens only between the last row of
+one particle and the first row of the next. The bank unit compares the two word
+addresses one cycle after the later read is issued. The match is qualified
+with the earlier access's write enable, so a masked (off-tile) access never
+forwards. In the sum stage a two-input mux selects either the read data or the
+saved word of the earlier access, and the 32-bit add follows in the same cycle.
+With four lanes a bank recurs every two cycles and two earlier accesses can be
+in flight, at distances two and four. Only one of them can hold the same word,
+so the matching saved word is selected a cycle ahead into one register and the
+mux keeps two inputs.
+
+4.4 Streams
+-----------
+
+The clear writes zero to all 256 words of all 16 banks in 256 cycles. The send
+reads four banks of one grid per beat (interface section 5.2). The receive
+writes four banks per beat with no read.
+
+5 Units
+=======
+
+5.1 Organization
+----------------
+
+The units and their modules are listed below.
+
+.. table:: Units
+
+   ============  ==================  ==================================================================
+   Unit          Module              Function
+   ============  ==================  ==================================================================
+   Input         ``net_rx``          input FIFO, force FIFO, network reset handshake, particle buffers
+   Sequencer     ``pme_ctrl``        phases, configuration registers, admission, force slot count
+   Spline        ``spline``          mesh coordinates, weights and derivatives for both grids
+   Grid array    ``grid_array``      the lanes and both bank units
+   Lanes         ``lane`` x 2L       spread products, gather multiply-accumulate
+   Bank units    ``grid_bank`` x 2   address mapping, read-modify-write, forwarding, clear, streams
+   K-space       ``kspace``          influence table, phase factor and influence multiply
+   FFT link      ``fft_link``        credit counters, receive buffer, transfer sequencing
+   Force         ``force_sum``       lane reduction, grid average, charge and scale multiply
+   Wrappers      ``grid_ram``, ``wide_ram``, ``clock_gate``, ``sync_cell``
+   ============  ==================  ==================================================================
+
+The top ``pme`` holds the port registers, the reset registers of both
+domains and the units. Inside the block the core reset is ``core_reset``
+(active high, from the second register after ``rst_n``) and the network reset
+is ``net_reset``. ``test_enable`` is ``scan_en`` and goes only to clock gates.
+
+5.2 Unit interfaces
+-------------------
+
+Every unit has ``clk``, ``core_reset`` and ``test_enable`` inputs. Single-bit
+strobes are high for one cycle. Buses are packed arrays indexed as written.
+
+``spline`` takes one particle at a time and presents a job to the grid array.
+
+.. table:: spline
+
+   ====================  ===  ========================  ===================================================
+   Port                  Dir  Width                     Function
+   ====================  ===  ========================  ===================================================
+   particle_valid        in   1                         a particle record is offered
+   particle_ready        out  1                         record taken this cycle
+   particle_data         in   128                       {q, z, y, x}
+   gather                in   1                         the current phase is gather
+   origin                in   [2:0][4:0]                tile origin, [0] is x
+   scale                 in   32                        grid scale
+   job_valid             out  1                         a job is held
+   job_take              in   1                         the grid array takes the job this cycle
+   job_gather            out  1                         the job is a gather
+   job_charge            out  32                        q
+   job_base              out  [1:0][2:0][4:0]           [grid][axis] local index of footprint point 0
+   job_weight            out  [1:0][2:0][3:0][17:0]     [grid][axis][point] weights
+   job_deriv             out  [2:0][3:0][17:0]          [axis][point] derivatives, grid A
+   idle                  out  1                         no particle inside the unit
+   ====================  ===  ========================  ===================================================
+
+In a gather job the grid B entries of ``job_base`` and ``job_weight`` are copies
+of grid A's. The spline unit must present a new job at least once every
+64/LANES_PER_GRID cycles when particles are offered without a gap.
+
+``grid_array`` runs jobs, the clear and the two real-space streams.
+
+.. table:: grid_array
+
+   ====================  ===  ========================  ===================================================
+   Port                  Dir  Width                     Function
+   ====================  ===  ========================  ===================================================
+   job_*                 in                             as driven by spline
+   job_valid, job_take   in,  1, 1                      a job is taken when valid and start_allowed are
+                         out                            high and the lanes can start it
+   start_allowed         in   1                         the sequencer permits a particle start
+   busy                  out  1                         a job runs or a spread write is still in flight
+   acc_valid             out  1                         gather results of one particle are valid
+   acc_charge            out  32                        that particle's charge
+   acc_energy            out  [NL-1:0][31:0]            per lane, NL = 2 LANES_PER_GRID, lanes of grid A
+   acc_gx, acc_gy,       out  [NL-1:0][31:0]            first
+   acc_gz
+   clear_start           in   1                         start the 256-cycle clear
+   clear_busy            out  1                         clear running
+   tx_read               in   1                         read real-space beat tx_beat
+   tx_beat               in   10                        beat index
+   tx_valid              out  1                         beat data valid, a fixed number of cycles later
+   tx_data               out  256                       the beat
+   rx_write              in   1                         write real-space beat rx_beat
+   rx_beat               in   10                        beat index
+   rx_data               in   256                       the beat
+   ====================  ===  ========================  ===================================================
+
+``kspace`` scales one spectral beat per cycle, with a fixed latency and no stall.
+
+.. table:: kspace
+
+   ====================  ===  ========================  ===================================================
+   Port                  Dir  Width                     Function
+   ====================  ===  ========================  ===================================================
+   origin                in   [2:0][4:0]                tile origin
+   table_write           in   1                         write an influence pair
+   table_pair            in   11                        pair index
+   table_data            in   64                        {value 2P+1, value 2P}
+   pass_start            in   1                         next beat is spectral point 0
+   in_valid              in   1                         spectral beat in
+   in_data               in   128                       {Bi, Br, Ai, Ar}
+   out_valid             out  1                         scaled beat out
+   out_data              out  128                       {Bi', Br', Ai', Ar'}
+   ====================  ===  ========================  ===================================================
+
+``force_sum`` turns the accumulators of one particle into a force record within
+16 cycles.
+
+.. table:: force_sum
+
+   ====================  ===  ========================  ===================================================
+   Port                  Dir  Width                     Function
+   ====================  ===  ========================  ===================================================
+   acc_*                 in                             from grid_array
+   scale                 in   32                        grid scale
+   discard               in   1                         drop results instead of writing them
+   force_valid           out  1                         write one record into the force FIFO
+   force_data            out  128                       the record
+   idle                  out  1                         no particle inside the unit
+   ====================  ===  ========================  ===================================================
+
+``fft_link`` owns the FFT ports and their registers.
+
+.. table:: fft_link
+
+   ====================  ===  ========================  ===================================================
+   Port                  Dir  Width                     Function
+   ====================  ===  ========================  ===================================================
+   fft_*                 in,                            the FFT link ports of the block
+                         out
+   transform_start       in   1                         run send, k-space pass and receive
+   transform_busy        out  1                         high until the last potential beat is written
+   tx_read, tx_beat      out  1, 10                     to grid_array
+   tx_valid, tx_data     in   1, 256                    from grid_array
+   rx_write, rx_beat,    out  1, 10, 256                to grid_array
+   rx_data
+   ks_pass_start,        out  1, 1, 128                 to kspace
+   ks_in_valid,
+   ks_in_data
+   ks_out_valid,         in   1, 128                    from kspace
+   ks_out_data
+   ====================  ===  ========================  ===================================================
+
+``net_rx`` owns the network ports, both asynchronous FIFOs and the particle
+buffers. Its ports on the core side are listed below.
+
+.. table:: net_rx, core side
+
+   ====================  ===  ========================  ===================================================
+   Port                  Dir  Width                     Function
+   ====================  ===  ========================  ===================================================
+   head_valid            out  1                         a record is at the head of the input FIFO
+   head_config           out  1                         it is a configuration packet
+   head_data             out  128                       the record
+   head_pop              in   1                         remove the head record
+   head_to_buffer        in   1                         with head_pop: move the particle into the buffers
+   buffer_full           out  1                         the particle buffers cannot take a record
+   buffer_empty          out  1                         the particle buffers are empty
+   buffer_flush          in   1                         empty the particle buffers
+   particle_valid,       out,                           to spline
+   particle_ready,       in,
+   particle_data         out
+   force_valid,          in   1, 128                    from force_sum
+   force_data
+   force_free            out  4                         free places in the force FIFO, as seen by the core
+   flush_request         out  1                         a network reset asks the core to end its phase
+   flush_ready           in   1                         the core has ended it
+   ====================  ===  ========================  ===================================================
+
+The force FIFO and the input FIFO are 8 entries deep. The force slot count in
+the sequencer subtracts the gather particles that are in the lanes or the force
+unit from ``force_free``.
+
+6 Resets and clock gates
+========================
+
+``rst_n`` and ``net_rst_n`` are each registered at the pin and once more before
+they fan out. Registers that a reset clears sit behind clock gates whose enable
+is forced high by that reset, so they are clocked during reset. Registers that
+no reset clears (data pipelines, FIFO storage) have gates enabled by their data
+valid alone. The core-side pointers of both FIFOs and the handshake logic belong
+to the network reset: they are cleared through the handshake and never gated by
+``core_reset``.
+
+The handshake runs in four phases: the network side raises a request, the core
+ends its phase, clears its own pointers and raises an acknowledge, the network
+side clears its pointers and drops the request, and the core drops the
+acknowledge. Each pointer is changed only before the signal that tells the other
+side to sample it, so every synchronized pointer is settled when it is read.
