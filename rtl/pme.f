@@ -3,6 +3,7 @@ rtl/sync_cell.sv
 rtl/clock_gate.sv
 rtl/grid_ram.sv
 rtl/wide_ram.sv
+rtl/pipe_multiplier.sv
 rtl/async_fifo.sv
 rtl/net_rx.sv
 rtl/pme_ctrl.sv

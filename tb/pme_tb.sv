@@ -1,0 +1,817 @@
+// ----------------------------------------------------------------------------
+// pme_tb.sv : self-checking testbench of the PME force unit
+// ----------------------------------------------------------------------------
+module pme_tb;
+
+  localparam real NET_PERIOD_NS = 1.25;
+  localparam int  STEPS         = 64;
+  localparam int  NONE          = -1;
+  localparam int  GRIDS         = 0;
+  localparam int  KSPACE        = 1;
+  localparam int  POTENTIALS    = 2;
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+  string test            = "workload";
+  string case_root       = "tests/cases";
+  int    seed            = 1;
+  real   period_ns       = 0.9375;
+  real   net_phase_ns    = 0.3;
+  real   net_shift_ns    = 0.0;
+  int    watchdog_cycles = 400000;
+  bit    settings_done   = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("net_phase_ns=%f", net_phase_ns));
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    void'($urandom(seed));
+    settings_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic clk       = 1'b0;
+  logic net_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic net_rst_n = 1'b0;
+
+  // Edges are placed on absolute times, so the mean period is exact.
+  initial begin : core_clock
+    realtime edge_at;
+    wait (settings_done);
+    edge_at = 0.0;
+    forever begin
+      edge_at += period_ns / 2.0;
+      #(edge_at - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : network_clock
+    realtime edge_at;
+    wait (settings_done);
+    edge_at = net_phase_ns;
+    forever begin
+      #(edge_at - $realtime);
+      net_clk = ~net_clk;
+      edge_at += NET_PERIOD_NS / 2.0 + net_shift_ns;
+      net_shift_ns = 0.0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Design and bench units
+  // --------------------------------------------------------------------------
+  logic         net_in_valid;
+  logic         net_in_ready;
+  logic         net_in_config;
+  logic [127:0] net_in_data;
+  logic         net_out_valid;
+  logic         net_out_ready;
+  logic [127:0] net_out_data;
+  logic         fft_tx_valid;
+  logic         fft_tx_last;
+  logic [255:0] fft_tx_data;
+  logic         fft_tx_credit;
+  logic         fft_rx_valid;
+  logic         fft_rx_last;
+  logic [255:0] fft_rx_data;
+  logic         fft_rx_credit;
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  pme dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .net_clk       (net_clk),
+    .net_rst_n     (net_rst_n),
+    .net_in_valid  (net_in_valid),
+    .net_in_ready  (net_in_ready),
+    .net_in_config (net_in_config),
+    .net_in_data   (net_in_data),
+    .net_out_valid (net_out_valid),
+    .net_out_ready (net_out_ready),
+    .net_out_data  (net_out_data),
+    .fft_tx_valid  (fft_tx_valid),
+    .fft_tx_last   (fft_tx_last),
+    .fft_tx_data   (fft_tx_data),
+    .fft_tx_credit (fft_tx_credit),
+    .fft_rx_valid  (fft_rx_valid),
+    .fft_rx_last   (fft_rx_last),
+    .fft_rx_data   (fft_rx_data),
+    .fft_rx_credit (fft_rx_credit),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  net_source source (
+    .net_clk       (net_clk),
+    .net_rst_n     (net_rst_n),
+    .net_in_valid  (net_in_valid),
+    .net_in_ready  (net_in_ready),
+    .net_in_config (net_in_config),
+    .net_in_data   (net_in_data)
+  );
+
+  force_sink sink (
+    .net_clk       (net_clk),
+    .net_rst_n     (net_rst_n),
+    .net_out_valid (net_out_valid),
+    .net_out_ready (net_out_ready),
+    .net_out_data  (net_out_data),
+    .net_in_ready  (net_in_ready)
+  );
+
+  fft_engine engine (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fft_tx_valid  (fft_tx_valid),
+    .fft_tx_last   (fft_tx_last),
+    .fft_tx_data   (fft_tx_data),
+    .fft_tx_credit (fft_tx_credit),
+    .fft_rx_valid  (fft_rx_valid),
+    .fft_rx_last   (fft_rx_last),
+    .fft_rx_data   (fft_rx_data),
+    .fft_rx_credit (fft_rx_credit)
+  );
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+  int errors = 0;
+  bit ending = 1'b0;
+
+  function automatic int total_errors();
+    return errors + source.errors + sink.errors + engine.errors;
+  endfunction
+
+  function automatic void complain(input string text);
+    if (errors < 20)
+      $display("ERROR %0.3f ns bench: %s", $realtime, text);
+    errors++;
+  endfunction
+
+  task automatic verdict();
+    if (ending)
+      return;
+    ending = 1'b1;
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s, first listed above", total_errors(), test);
+    end
+    $finish;
+  endtask
+
+  // A few more errors are collected after the first, then the run stops.
+  initial begin : error_stop
+    wait (settings_done);
+    forever begin
+      @(posedge clk);
+      if (total_errors() > 0)
+        break;
+    end
+    #2000;
+    verdict();
+  end
+
+  initial begin : watchdog
+    int activity;
+    int last_activity;
+    wait (settings_done);
+    fork
+      begin
+        #(watchdog_cycles * period_ns);
+        complain($sformatf("watchdog: the run has not ended after %0d clk cycles", watchdog_cycles));
+        show_state();
+        verdict();
+      end
+      begin
+        last_activity = -1;
+        forever begin
+          // a full buffer of particles spreads for about 16,000 cycles with no port activity
+          #(40000 * period_ns);
+          activity = source.accepted + sink.taken + engine.beats;
+          if (activity == last_activity) begin
+            complain("watchdog: no record, force or beat for 40,000 clk cycles");
+            show_state();
+            verdict();
+          end
+          last_activity = activity;
+        end
+      end
+    join_none
+  end
+
+  task automatic show_state();
+    $display("  source: next %0d, stop %0d, accepted up to %0d", source.next_index,
+             source.stop_index, source.done_index);
+    $display("  sink: force %0d of %0d, %0d taken", sink.expect_index, sink.expect_limit, sink.taken);
+    $display("  engine: transform %0d, phase %0d, beats %0d/%0d/%0d/%0d, credits %0d held by the block, %0d for sending",
+             engine.transform, engine.phase, engine.grid_in, engine.spectra_out, engine.scaled_in,
+             engine.potential_out, engine.block_credits, engine.send_credits);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+  logic [31:0] counts [3];
+  logic [31:0] steps [STEPS * 8];
+  int          step_count = 0;
+
+  task automatic load_case(input string name);
+    string directory;
+    directory = {case_root, "/", name};
+    for (int i = 0; i < 3; i++)
+      counts[i] = '1;
+    for (int i = 0; i < STEPS * 8; i++)
+      steps[i] = '1;
+    $readmemh({directory, "/counts.hex"}, counts);
+    $readmemh({directory, "/steps.hex"}, steps);
+    if (counts[2] === '1 || $isunknown(counts[2]) || steps[4] === '1) begin
+      complain($sformatf("case %s cannot be read", directory));
+      verdict();
+    end
+    step_count = 0;
+    while (step_count < STEPS && steps[8 * step_count] !== '1)
+      step_count++;
+    source.load({directory, "/net_in.hex"}, int'(counts[0]));
+    sink.load({directory, "/forces.hex"}, int'(counts[2]));
+    engine.load(directory, int'(counts[1]));
+    $display("case %s: %0d records, %0d transforms, %0d forces, %0d steps", name,
+             counts[0], counts[1], counts[2], step_count);
+  endtask
+
+  // Step fields, as written by the case generator
+  function automatic int first_record(input int s);  return int'(steps[8 * s + 0]); endfunction
+  function automatic int clear_record(input int s);  return int'(steps[8 * s + 1]); endfunction
+  function automatic int transform_record(input int s); return int'(steps[8 * s + 2]); endfunction
+  function automatic int gather_record(input int s); return int'(steps[8 * s + 3]); endfunction
+  function automatic int end_record(input int s);    return int'(steps[8 * s + 4]); endfunction
+  function automatic int first_force(input int s);   return int'(steps[8 * s + 5]); endfunction
+  function automatic int force_total(input int s);   return int'(steps[8 * s + 6]); endfunction
+  function automatic int transform_of(input int s);  return int'(steps[8 * s + 7]); endfunction
+
+  // --------------------------------------------------------------------------
+  // Sequencing
+  // --------------------------------------------------------------------------
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Outputs of steps first to last follow from here on.
+  task automatic expect_steps(input int first, input int last);
+    int next_transform;
+    next_transform = int'(counts[1]);
+    for (int s = last; s >= first; s--)
+      if (transform_of(s) != NONE)
+        next_transform = transform_of(s);
+    sink.expect_index = first_force(first);
+    sink.expect_limit = first_force(last) + force_total(last);
+    engine.transform = next_transform;
+  endtask
+
+  task automatic play_steps(input int first, input int last);
+    source.jump_index = first_record(first);
+    source.stop_index = end_record(last);
+  endtask
+
+  task automatic run_steps(input int first, input int last);
+    expect_steps(first, last);
+    play_steps(first, last);
+  endtask
+
+  task automatic wait_steps(input int last);
+    int transforms_before;
+    transforms_before = 0;
+    for (int s = 0; s <= last; s++)
+      if (transform_of(s) != NONE)
+        transforms_before = transform_of(s) + 1;
+    while (source.done_index < end_record(last) || sink.expect_index < sink.expect_limit
+           || engine.transform < transforms_before)
+      @(posedge clk);
+    // trailing packets may still sit in the input FIFO, which a network reset would empty
+    cycles(64);
+    $display("%0.3f ns: step %0d done", $realtime, last);
+  endtask
+
+  task automatic wait_records(input int index);
+    while (source.done_index < index)
+      @(posedge net_clk);
+  endtask
+
+  task automatic wait_forces(input int index);
+    while (sink.expect_index < index)
+      @(posedge net_clk);
+  endtask
+
+  // Until the engine is past a count of beats in a phase of a transform
+  task automatic wait_engine(input int transform, input int phase, input int beats);
+    forever begin
+      @(posedge clk);
+      if (engine.transform == transform && engine.phase == phase
+          && (phase == GRIDS ? engine.grid_in : phase == KSPACE ? engine.spectra_out : engine.potential_out) >= beats)
+        break;
+    end
+  endtask
+
+  // The next record handshake, then offset more network cycles
+  task automatic after_handshake(input int offset);
+    int previous;
+    previous = source.accepted;
+    while (source.accepted == previous)
+      @(posedge net_clk);
+    repeat (offset) @(posedge net_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // A request of N holds the reset low for exactly N sampling edges. Both
+  // resets are low from time zero for the lengths set by start_resets.
+  int core_request = 0;
+  int core_left    = 0;
+  int net_request  = 0;
+  int net_left     = 0;
+
+  always @(posedge clk) begin
+    if (core_request > 0) begin
+      rst_n <= 1'b0;
+      core_left = core_request;
+      core_request = 0;
+    end else if (core_left > 0) begin
+      core_left--;
+      if (core_left == 0)
+        rst_n <= 1'b1;
+    end
+  end
+
+  always @(posedge net_clk) begin
+    if (net_request > 0) begin
+      net_rst_n <= 1'b0;
+      net_left = net_request;
+      net_request = 0;
+    end else if (net_left > 0) begin
+      net_left--;
+      if (net_left == 0)
+        net_rst_n <= 1'b1;
+    end
+  end
+
+  task automatic start_resets(input int core_cycles, input int net_cycles);
+    core_left = core_cycles;
+    net_left = net_cycles;
+    while (rst_n !== 1'b1 || net_rst_n !== 1'b1)
+      @(negedge clk);
+    ready_after_handshake();
+  endtask
+
+  // The handshake ends within 120 clk and 12 net_clk cycles of the last
+  // reset rising, and one more network cycle is allowed for the sample.
+  task automatic ready_after_handshake();
+    realtime rise;
+    realtime limit;
+    rise = $realtime;
+    limit = rise + 120 * period_ns + 13 * NET_PERIOD_NS;
+    forever begin
+      @(posedge net_clk);
+      if (net_in_ready === 1'b1) begin
+        $display("%0.3f ns: net_in_ready is back %0.1f ns after the reset", $realtime, $realtime - rise);
+        break;
+      end
+      if ($realtime > limit) begin
+        complain("net_in_ready has not risen within 120 clk and 12 net_clk cycles of the reset");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_core_reset();
+    while (rst_n !== 1'b0)
+      @(negedge clk);
+    show_reset("core");
+  endtask
+
+  task automatic show_reset(input string which);
+    $display("%0.3f ns: %s reset, record %0d, force %0d, transform %0d phase %0d beats %0d/%0d/%0d/%0d",
+             $realtime, which, source.done_index, sink.expect_index, engine.transform, engine.phase,
+             engine.grid_in, engine.spectra_out, engine.scaled_in, engine.potential_out);
+  endtask
+
+  task automatic wait_core_release();
+    while (rst_n !== 1'b1)
+      @(negedge clk);
+  endtask
+
+  // Core reset; steps first to last follow it, and their first record is
+  // presented in the first network cycle after the reset.
+  task automatic core_reset(input int length, input int first, input int last);
+    core_request = length;
+    wait_core_reset();
+    source.stop_index = source.next_index;
+    expect_steps(first, last);
+    wait_core_release();
+    play_steps(first, last);
+  endtask
+
+  task automatic network_reset(input int length, input int first, input int last);
+    // a force may still leave at the first edge of the reset
+    sink.old_index = sink.expect_index;
+    sink.old_limit = sink.expect_limit;
+    net_request = length;
+    while (net_rst_n !== 1'b0)
+      @(negedge net_clk);
+    show_reset("network");
+    run_steps(first, last);
+    while (net_rst_n !== 1'b1)
+      @(negedge net_clk);
+    ready_after_handshake();
+  endtask
+
+  task automatic both_resets(input int core_length, input int first, input int last);
+    sink.old_index = sink.expect_index;
+    sink.old_limit = sink.expect_limit;
+    core_request = core_length;
+    net_request = 4;
+    while (net_rst_n !== 1'b0 || rst_n !== 1'b0)
+      @(negedge clk);
+    show_reset("both");
+    run_steps(first, last);
+    while (net_rst_n !== 1'b1 || rst_n !== 1'b1)
+      @(negedge net_clk);
+    ready_after_handshake();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // End of a run
+  // --------------------------------------------------------------------------
+  task automatic finish_run();
+    cycles(400);
+    if (source.done_index < source.stop_index)
+      complain($sformatf("records %0d to %0d were never taken", source.done_index, source.stop_index - 1));
+    if (sink.expect_index < sink.expect_limit)
+      complain($sformatf("forces %0d to %0d never came", sink.expect_index, sink.expect_limit - 1));
+    if (engine.phase != GRIDS || engine.grid_in != 0)
+      complain("a transform is unfinished");
+    if (net_in_ready !== 1'b1 || net_out_valid !== 1'b0 || fft_tx_valid !== 1'b0 || fft_rx_credit !== 1'b0)
+      complain("the block is not idle at the end of the run");
+    verdict();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Figures
+  // --------------------------------------------------------------------------
+  // Steady-state interval in clk cycles, between particles that each waited
+  // for the block. Both ends are the first of a burst, so a block that takes
+  // particles in groups is measured over whole groups. The first particles
+  // fill the buffers and are skipped.
+  function automatic real steady_interval(input int first, input int last, input string what);
+    int start;
+    int stop;
+    start = -1;
+    stop = -1;
+    for (int i = first + 64; i <= last; i++)
+      if (source.accept_time[i] - source.accept_time[i - 1] >= 8 * period_ns) begin
+        if (start < 0)
+          start = i;
+        stop = i;
+      end
+    if (start < 0 || stop - start < 16) begin
+      complain($sformatf("too few %s particles in steady state", what));
+      return 0.0;
+    end
+    $display("%s: particles %0d to %0d in steady state", what, start, stop);
+    return (source.accept_time[stop] - source.accept_time[start]) / (stop - start) / period_ns;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    real     spread;
+    real     gather;
+    real     kspace;
+    realtime idle_start;
+    realtime idle_end;
+    load_case("workload");
+    engine.buffer_depth = 63;
+    start_resets(16, 16);
+    run_steps(0, 1);
+    wait_steps(1);
+
+    spread = steady_interval(clear_record(1) + 1, transform_record(1) - 1, "spread");
+    gather = steady_interval(gather_record(1) + 1, end_record(1) - 1, "gather");
+    kspace = (engine.kspace_last - engine.kspace_first) / 4095.0 / period_ns;
+    $display("FIGURE spread_cycles_per_particle %0.3f", spread);
+    $display("FIGURE gather_cycles_per_particle %0.3f", gather);
+    $display("FIGURE kspace_cycles_per_point %0.4f", kspace);
+
+    // idle window with the clocks running
+    #100;
+    idle_start = $realtime;
+    idle_end = idle_start + 2200.0;
+    while ($realtime < idle_end) begin
+      @(posedge net_clk);
+      if (net_in_ready !== 1'b1 || net_out_valid !== 1'b0 || fft_tx_valid !== 1'b0) begin
+        complain("the block is not idle in the idle window");
+        break;
+      end
+    end
+    $display("FIGURE load_start_ns %0.3f", source.accept_time[clear_record(1)]);
+    $display("FIGURE load_end_ns %0.3f", sink.last_take);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    finish_run();
+  endtask
+
+  task automatic run_forwarding();
+    load_case("forwarding");
+    // one transmit credit at a time
+    engine.buffer_depth = 1;
+    start_resets(16, 16);
+    run_steps(0, 1);
+    wait_steps(1);
+    finish_run();
+  endtask
+
+  task automatic run_tile_edge();
+    load_case("tile_edge");
+    start_resets(16, 16);
+    source.gap_percent = 30;
+    sink.ready_percent = 70;
+    run_steps(0, 2);
+    wait_steps(2);
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    load_case("backpressure");
+    engine.buffer_depth = 2;
+    engine.credit_stall = 40;
+    engine.drain_stall = 30;
+    engine.send_stall = 40;
+    engine.turnaround = 40;
+    start_resets(16, 16);
+    source.gap_percent = 40;
+    sink.ready_percent = 35;
+    fork
+      forever begin
+        #($urandom_range(1500, 500));
+        sink.ready_hold = 1'b1;
+        #($urandom_range(800, 200));
+        sink.ready_hold = 1'b0;
+      end
+    join_none
+    run_steps(0, 1);
+    wait_steps(1);
+    finish_run();
+  endtask
+
+  task automatic run_ordering();
+    int hold;
+    load_case("ordering");
+    start_resets(16, 16);
+    // stop after the stray particle behind the transform packet
+    hold = transform_record(1) + 2;
+    expect_steps(0, 2);
+    source.jump_index = 0;
+    source.stop_index = hold;
+    while (!(engine.transform == transform_of(1) && engine.phase == KSPACE
+             && engine.spectra_out > 200))
+      @(posedge clk);
+    source.stop_index = end_record(2);
+    wait_records(hold + 2);
+    if (!(engine.transform == transform_of(1) && engine.phase == KSPACE))
+      complain("the influence packets were not taken during the k-space pass");
+    wait_steps(2);
+    finish_run();
+  endtask
+
+  task automatic run_core_reset();
+    int previous;
+    int during;
+    load_case("core_reset");
+    start_resets(16, 16);
+    run_steps(0, 0);
+    wait_steps(0);
+    cycles(20);
+
+    // idle reset, with the next steps sent while it is low
+    expect_steps(1, 2);
+    core_request = 200;
+    wait_core_reset();
+    cycles(4);
+    previous = source.accepted;
+    play_steps(1, 2);
+    wait_core_release();
+    during = source.accepted - previous;
+    $display("%0d records taken during the core reset", during);
+    if (during < 8 || during > 9)
+      complain($sformatf("%0d records taken while the core was in reset, expected the input FIFO's 8", during));
+    wait_steps(2);
+
+    // idle at the minimum length, the next record in the first cycle after it
+    core_reset(4, 3, 3);
+    wait_steps(3);
+
+    // mid-spread
+    run_steps(4, 4);
+    wait_records(clear_record(4) + 60);
+    cycles(100);
+    core_reset(4, 5, 5);
+    wait_steps(5);
+    finish_run();
+  endtask
+
+  task automatic run_core_reset_transfer();
+    load_case("core_reset_transfer");
+    start_resets(16, 16);
+
+    // mid-send
+    run_steps(0, 1);
+    wait_engine(transform_of(1), GRIDS, 500);
+    core_reset(4, 2, 2);
+    wait_steps(2);
+
+    // mid k-space pass
+    run_steps(3, 3);
+    wait_engine(transform_of(3), KSPACE, 1500);
+    core_reset(4, 4, 4);
+    wait_steps(4);
+
+    // mid-receive
+    run_steps(5, 5);
+    wait_engine(transform_of(5), POTENTIALS, 500);
+    core_reset(4, 6, 6);
+    wait_steps(6);
+
+    // mid-gather, with the force FIFO full
+    run_steps(7, 7);
+    wait_forces(first_force(7) + 4);
+    sink.ready_hold = 1'b1;
+    cycles(600);
+    sink.old_index = sink.expect_index;
+    sink.old_limit = sink.expect_limit;
+    core_reset(4, 8, 8);
+    cycles(50);
+    sink.ready_hold = 1'b0;
+    wait_steps(8);
+    $display("%0d forces left the force FIFO after the core reset", sink.old_taken);
+    if (sink.old_taken < 8)
+      complain($sformatf("only %0d forces left the force FIFO after the core reset", sink.old_taken));
+    finish_run();
+  endtask
+
+  task automatic run_net_reset();
+    load_case("net_reset");
+    start_resets(16, 16);
+    run_steps(0, 0);
+    wait_steps(0);
+
+    // idle
+    network_reset(4, 1, 1);
+    wait_steps(1);
+
+    // mid-spread
+    run_steps(2, 2);
+    wait_records(clear_record(2) + 60);
+    cycles(50);
+    network_reset(4, 3, 3);
+    wait_steps(3);
+
+    // mid-gather, with forces waiting at the output
+    run_steps(4, 4);
+    sink.ready_percent = 60;
+    wait_forces(first_force(4) + 6);
+    sink.ready_hold = 1'b1;
+    cycles(100);
+    network_reset(4, 5, 5);
+    sink.ready_hold = 1'b0;
+    sink.ready_percent = 100;
+    wait_steps(5);
+
+    // a second reset while the handshake of the first still runs
+    for (int gap = 0; gap < 16; gap++) begin
+      net_request = 4;
+      while (net_rst_n !== 1'b0)
+        @(negedge net_clk);
+      while (net_rst_n !== 1'b1)
+        @(negedge net_clk);
+      repeat (gap) @(posedge net_clk);
+    end
+    network_reset(4, 6, 6);
+
+    // mid k-space pass: the transform completes, and nothing of its step
+    // is gathered
+    wait_engine(transform_of(6), KSPACE, 1500);
+    net_request = 4;
+    while (net_rst_n !== 1'b0)
+      @(negedge net_clk);
+    show_reset("network");
+    source.stop_index = source.next_index;
+    sink.expect_index = first_force(7);
+    sink.expect_limit = first_force(7);
+    while (net_rst_n !== 1'b1)
+      @(negedge net_clk);
+    ready_after_handshake();
+    while (engine.transform <= transform_of(6))
+      @(posedge clk);
+    run_steps(7, 7);
+    wait_steps(7);
+    finish_run();
+  endtask
+
+  task automatic run_both_resets();
+    load_case("both_resets");
+    start_resets(4, 4);
+
+    // mid-gather, with forces waiting at the output
+    run_steps(0, 1);
+    sink.ready_percent = 60;
+    wait_forces(first_force(1) + 6);
+    sink.ready_hold = 1'b1;
+    cycles(100);
+    both_resets(4, 2, 2);
+    sink.ready_hold = 1'b0;
+    sink.ready_percent = 100;
+
+    // mid-spread
+    wait_records(clear_record(2) + 60);
+    cycles(50);
+    both_resets(4, 3, 3);
+
+    // mid k-space pass, the handshake running while the core is in reset
+    wait_engine(transform_of(3), KSPACE, 1500);
+    both_resets(300, 4, 4);
+    wait_steps(4);
+    finish_run();
+  endtask
+
+  // Network resets stepped across the cycles of a crossing and across
+  // clock phases: odd steps are cut in the spread, even ones in the gather.
+  task automatic run_sweep();
+    int last;
+    load_case("sweep");
+    start_resets(16, 16);
+    run_steps(0, 0);
+    wait_steps(0);
+    last = step_count - 1;
+    source.pace = 24;
+    run_steps(1, 1);
+    for (int s = 1; s < last; s++) begin
+      net_shift_ns = 0.23;
+      if (s % 2) begin
+        wait_records(clear_record(s) + 4);
+      end else begin
+        sink.ready_percent = 80;
+        wait_records(gather_record(s) + 2);
+        wait_forces(first_force(s) + 3);
+      end
+      after_handshake(((s - 1) / 2) % 6);
+      network_reset(4, s + 1, s + 1);
+      sink.ready_percent = 100;
+    end
+    wait_steps(last);
+    finish_run();
+  endtask
+
+  task automatic run_random_start();
+    load_case("short");
+    start_resets(4, 4);
+    run_steps(0, 1);
+    wait_steps(1);
+    finish_run();
+  endtask
+
+  initial begin : scenario
+    wait (settings_done);
+    $display("run %s, seed %0d, clk %0.4f ns, net_clk %0.4f ns from %0.3f ns", test, seed,
+             period_ns, NET_PERIOD_NS, net_phase_ns);
+    case (test)
+      "workload":            run_workload();
+      "forwarding":          run_forwarding();
+      "tile_edge":           run_tile_edge();
+      "backpressure":        run_backpressure();
+      "ordering":            run_ordering();
+      "core_reset":          run_core_reset();
+      "core_reset_transfer": run_core_reset_transfer();
+      "net_reset":           run_net_reset();
+      "both_resets":         run_both_resets();
+      "sweep":               run_sweep();
+      "random_start":        run_random_start();
+      default: begin
+        complain($sformatf("unknown test %s", test));
+        verdict();
+      end
+    endcase
+  end
+
+endmodule
