@@ -200,6 +200,6 @@ module force_sum #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (core_reset) acc_valid |-> ~(|step));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) acc_valid |-> ~(|step));
 
 endmodule

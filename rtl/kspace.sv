@@ -320,7 +320,7 @@ module kspace #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (core_reset) !(pass_start && in_valid));
-  assert property (@(posedge clk) disable iff (core_reset) !(write_pending && read_valid));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(pass_start && in_valid));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(write_pending && read_valid));
 
 endmodule

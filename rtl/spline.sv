@@ -473,7 +473,7 @@ module spline #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (core_reset) job_take |-> job_valid);
-  assert property (@(posedge clk) disable iff (core_reset) job_valid |-> ~weight_busy);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) job_take |-> job_valid);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) job_valid |-> ~weight_busy);
 
 endmodule
