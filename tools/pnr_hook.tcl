@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# pnr_hook.tcl : options that only the installed router takes
+# ----------------------------------------------------------------------------
+
+# The tree builder spends skew on timing unless a limit bounds it. Sign-off
+# holds the registers on port paths near the mean arrival, so the limit is
+# kept well under 30 ps.
+set pnr_cts_args {-max_skew 20}
