@@ -74,3 +74,19 @@ endef
 
 $(eval $(call equiv_rule,synth,$(SYNTH_NETLIST)))
 $(eval $(call equiv_rule,placed,$(PLACED_NETLIST)))
+
+# ============================================================================
+# Bench
+# ============================================================================
+
+BENCH_DIR := build/bench_runs
+
+.PHONY: bench bench-lanes
+
+bench:
+	$(PYTHON) tools/bench_runs.py --sim $(SIM) --out $(BENCH_DIR)
+
+# The top elaborated at the other legal lane counts
+bench-lanes:
+	$(PYTHON) tools/bench_runs.py --sim $(SIM) --lanes 1 --out $(BENCH_DIR)/lanes1
+	$(PYTHON) tools/bench_runs.py --sim $(SIM) --lanes 4 --out $(BENCH_DIR)/lanes4
