@@ -127,9 +127,7 @@ check-cells-cases:
 # Bench
 # ============================================================================
 
-bench:
-	@echo "bench: no testbench target is defined yet" >&2
-	@exit 1
+# The bench rules are in tools/tools.mk
 
 # ============================================================================
 # Layout
