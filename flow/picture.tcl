@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : layout picture of a saved stage
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply nets hidden, so that cells and macros show under the grid
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

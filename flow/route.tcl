@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global route, congestion and repair at SS and FF
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $layout_dir/pme_cts.def {ss ff}
+keep_hand_built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_global_routing_layer_adjustment $route(signal) $route(adjust)
+global_route -congestion_report_file [report_file groute.congestion.first] -verbose
+estimate_parasitics -global_routing
+report_slack_table groute_first {ss ff}
+
+# ============================================================================
+# Repair on routed wires
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $timing(setup_margin)
+repair_timing -hold -hold_margin $timing(hold_margin)
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Repair moved cells, so the route is made again on the final places
+global_route -congestion_report_file [report_file groute.congestion.rpt] -verbose
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_slack_table groute {ss ff}
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 \
+  > [report_file groute.setup.rpt]
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
+  > [report_file groute.hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [report_file groute.drv.rpt]
+report_design_area
+
+write_guides $layout_dir/pme_groute.guide
+save_stage pme_groute

@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings of the pme block
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set floorplan(utilization)   0.52      ;# cells and macros over the core
+set floorplan(tolerance)     0.01      ;# from the height step
+set floorplan(aspect)        1.5       ;# width over height, long edges N and S
+set floorplan(site)          asap7sc7p5t
+set floorplan(y_step)        2.16      ;# rows (0.27) and M4 tracks (0.048)
+
+# Keep-outs around macros. The horizontal halo is half a channel, so that no
+# row is left inside a channel and every row beside a macro is long enough
+# to carry its taps.
+set floorplan(channel)       10.8
+set floorplan(halo_x)        5.4
+set floorplan(halo_y)        1.08
+set floorplan(min_row)       14.0      ;# shortest row piece that gets taps
+
+set floorplan(tap_cell)      TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)  30
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Role, master, instance pattern and count. The index within a role is the
+# last number in the instance name.
+set macro_roles {
+  grid_a     fakeram_256x64   {(bank|grid)_?a\M|grid\[0\]}           8
+  grid_b     fakeram_256x64   {(bank|grid)_?b\M|grid\[1\]}           8
+  influence  fakeram_256x128  {kspace|influence}                     4
+  particle   fakeram_256x128  {net_rx|particle}                      2
+}
+
+# R0 has the pins on the west edge and MY on the east edge. MX and R180
+# would put the M4 pins off their tracks.
+set macro_pins_west  R0
+set macro_pins_east  MY
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pins(ver_layers)   {M5 M7}
+set pins(hor_layers)   {M4 M6}
+set pins(clearance)    2.16      ;# from a macro's outline to the first pin
+set pins(clock_zone)   3.0       ;# clk and rst_n, south centre
+set pins(scan_zone)    6.5       ;# scan ports, either side of the clocks
+set pins(network_zone) 4.32      ;# net_clk and net_rst_n
+set pins(core_clocks)  {clk rst_n}
+set pins(net_clocks)   {net_clk net_rst_n}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set pdn(rails)   {M1 M2}
+set pdn(rail_w)  0.018
+
+# Each M8 strap sits in a gap between M6 pairs, VDD and VSS one M6 pitch
+# apart, so that the M5 to M8 stacks never land on an M6 strap of the
+# other net.
+#                layer  width  spacing  pitch  offset
+set pdn(straps) {
+                 M5     0.12   0.072    5.4    0.300
+                 M6     0.288  0.096    5.4    0.513
+                 M8     1.6    3.8      21.6   2.700
+                 M9     1.6    3.8      21.6   2.700
+}
+set pdn(macro_strap)  {M5 0.12 0.072 5.4 2.7}
+set pdn(pin_layer)    M9
+set pdn(macro_halo)   1.08
+
+# Cut pitches that keep V6, V7 and V8 arrays legal under the sign-off deck
+set pdn(cut_pitch_m5_m8)  0.078
+set pdn(cut_pitch_m8_m9)  0.114
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route(signal)     M2-M7
+set route(clock)      M4-M7
+set route(adjust)     0.25
+
+# M8 and M9 carry no resistance in the platform's RC table
+set route(rc_m8)      8.4e-3
+set route(rc_m9)      8.9e-3
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan(enable)       scan_en
+set scan(in)           scan_in
+set scan(out)          scan_out
+set scan(core_chains)  8
+set scan(net_chain)    8
+set scan(core_clock)   clk
+set scan(net_clock)    net_clk
+set scan(sync_first)   stage1
+set scan(sync_second)  stage2
+
+# Flop and its scan twin, and whether the twin needs an inverter after QN
+set scan(twins) {
+  DFFHQNx1  SDFHx1  0
+  DFFHQNx2  SDFHx2  0
+  DFFHQNx3  SDFHx3  0
+  DFFHQx4   SDFHx4  1
+  DFFLQNx1  SDFLx1  0
+  DFFLQNx2  SDFLx2  0
+  DFFLQNx3  SDFLx3  0
+  DFFLQx4   SDFLx4  1
+}
+
+set scan(leaf_fanout)  24
+set scan(tree_fanout)  8
+set scan(leaf_buffer)  BUFx4_ASAP7_75t_R
+set scan(tree_buffer)  BUFx6f_ASAP7_75t_R
+set scan(inverter)     INVx2_ASAP7_75t_R
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place(density)          0.60
+set place(max_utilization)  0.62      ;# cells, taps and macros, placed
+set place(port_buffer)      BUFx2_ASAP7_75t_R
+set place(seed)             1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts(buffers)       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts(root_buffer)   BUFx12f_ASAP7_75t_R
+set cts(wire_layer)    M5
+set cts(macro_pin)     clk
+set cts(macro_lead)    50        ;# ps, macros clocked ahead of the registers
+set cts(tap_buffer)    BUFx12f_ASAP7_75t_R
+set cts(tap_delay)     30        ;# ps, estimate for the tap buffer at SS
+set cts(tap_tolerance) 10        ;# ps, a tap further off is chosen again
+set cts(tap_choices)   40        ;# nearest tree nets a tap may hang on
+set cts(tap_rounds)    6
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+# Sign-off reads hold inside the block a few picoseconds worse than the
+# flow does, so hold is repaired with a small margin.
+set timing(setup_margin)  0
+set timing(hold_margin)   5         ;# ps
