@@ -13,7 +13,7 @@ TOP     := pme
 
 .DELETE_ON_ERROR:
 .PHONY: all lib synth equiv equiv-placed counts check-cells check-cells-cases \
-        bench ci-flow clean FORCE
+        bench ci-flow ci clean FORCE
 
 all: synth
 
@@ -142,6 +142,10 @@ CI_FLOW_TARGETS := lib synth equiv counts check-cells check-cells-cases
 # ============================================================================
 
 ci-flow: $(CI_FLOW_TARGETS)
+
+# Every check of a landing; the README gives this as the test command
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/synth/pme.v"
-def   = "build/layout/pme_final.def"
+def   = "build/layout/pme_droute.def"
 gds   = "build/layout/pme.gds"
 
 # ============================================================================
@@ -69,3 +69,62 @@ reason = "scan flops and chains are inserted after the floorplan"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Resets come from a chip-level register of their own clock
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.375, 0.375]
+
+[[timing.port]]
+name     = "net_rst_n"
+input_ns = [0.65, 0.65]
+
+# Scan ports get a quarter of the period in both modes
+[[timing.port]]
+name      = "scan_in[8]"
+modes     = ["func"]
+input_ns  = [0.0, 0.3125]
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 0.3125]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2344]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.2344]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name      = "net_*"
+modes     = ["shift"]
+input_ns  = [0.65, 0.65]
+output_ns = [0.65, 0.65]
+
+[[timing.port]]
+name      = "fft_*"
+modes     = ["shift"]
+input_ns  = [0.375, 0.375]
+output_ns = [0.375, 0.375]
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,33 @@
+==========================
+PME Force Unit: Run Record
+==========================
+
+1 Runs
+======
+
+Every run that decided something is listed below, with the commit of the
+sources it was made from. Slacks are in ps at SS with 5% derates and the
+specification's uncertainty. A dash marks a figure that the stage does not
+give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
+
+.. table:: Runs
+
+   ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
+   Run   Commit      Stage reached  WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area (um2)  Cells
+   ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
+   001   0a1c550     synthesis      -344       -152,983  -        -         -      12,127      107,902
+   002   0a1c550     synthesis      -433/-392  -         -        -         -      9,674 /     83,263 /
+                     (1, 4 lanes)                                                  19,702      185,303
+   003   c413339     global route   +23.5      0         +9.3 FF  508       -      14,116      116,453
+   ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
+
+The synthesis slacks of runs 001 and 002 are the synthesis tool's own figure
+with ideal clocks and fan-out wires before any repair. Run 003 gives laypnr's
+figures after repair, at SS for setup and at FF for hold.
+
+2 Records
+=========
+
+* 001_first_synthesis.rst: cells by unit and the choice of two lanes per grid
+* 002_lane_counts.rst: whole-design counts at one and four lanes per grid
+* 003_first_layout.rst: the first floorplan, placement, clock tree and global route
