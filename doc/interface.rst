@@ -285,7 +285,16 @@ ended, which takes at most 120 clk cycles plus 12 net_clk cycles after
 ``net_rst_n`` rises.
 
 Both resets together clear both domains. The handshake then completes while
-``rst_n`` is still low or after it rises.
+``rst_n`` is still low or after it rises, and the bound above counts from the
+later of the two resets rising.
+
+A transfer can still take place at the first edge at which a reset is sampled
+low, because the port registers load their reset values at that edge. None
+takes place after it. A network reset that meets a running transform leaves
+the mode at transform, so the next configuration packet waits for the
+transform to end. The input FIFO and the force FIFO hold 8 records each, so
+up to 8 records are accepted during a core reset alone, and up to 8 forces
+plus the one in the output register still leave after it.
 
 7 Scan
 ======

@@ -402,3 +402,151 @@ ends its phase, clears its own pointers and raises an acknowledge, the network
 side clears its pointers and drops the request, and the core drops the
 acknowledge. Each pointer is changed only before the signal that tells the other
 side to sample it, so every synchronized pointer is settled when it is read.
+
+The interval between two ``acc_valid`` strobes is at least 11 cycles, because
+the force unit shares one 32x32 multiplier. The k-space unit's latency is five
+cycles, and ``tx_valid`` follows ``tx_read`` by three cycles. The accumulators
+of ``grid_array`` are valid only in the cycle of ``acc_valid``.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The die is a 3:2 rectangle with its long edges north and south. Its size is
+set by the first synthesis (run 001): 12,127 um2 of standard cells and
+19,663 um2 of macros fill 52% of a core of 61,135 um2. The height is the
+multiple of 2.16 um nearest the square root of two thirds of that area, and
+the width is 1.5 times the height. The step of 2.16 um is a common multiple
+of the 0.27 um row and the 0.048 um M4 track, so macros flush with both long
+edges keep their pins on tracks. The core is the whole die. The figures are
+listed below.
+
+.. table:: Outline
+
+   ===========================  ============
+   Figure                       Value
+   ===========================  ============
+   Die width                    301.32 um
+   Die height                   200.88 um
+   Die area                     60,529 um2
+   Utilization, first floorplan 52.52%
+   Utilization after placement  56.0%
+   ===========================  ============
+
+7.2 Macros
+----------
+
+Every macro is flush with a die edge, with its pins facing the core. Pairs
+stand back to back with their pin edges facing across a shared channel of
+10.8 um, which opens toward the core. Keep-outs are 5.4 um beside a macro
+(half a channel, so no row is left inside a channel) and 1.08 um above and
+below it. Only the orientations R0 (pins on the west edge) and MY (pins on
+the east edge) are used, because the other two would move the M4 pins off
+their tracks. The macros are placed as listed below. Grid B mirrors grid A
+about the vertical centre line.
+
+.. table:: Macro placement
+
+   ===============================  ===================================  ================
+   Macros                           Place                                Lower left (um)
+   ===============================  ===================================  ================
+   grid A banks 0, 1                south-west corner, a pair            (0, 0), (27.52, 0)
+   grid A banks 2, 3                west edge, stacked                   (0, 58.46), (0, 100.46)
+   grid A banks 4 to 7              north-west corner, two pairs         y = 158.88
+   grid B banks 0 to 7              mirrored on the east side
+   influence tables 0, 1            south, west of the FFT pins          (44.24, 0), (71.76, 0)
+   influence tables 2, 3            south, east of the FFT pins          (212.84, 0), (240.36, 0)
+   particle buffers                 north centre, a pair                 x = 128.52
+   ===============================  ===================================  ================
+
+Each lane sits in the quadrant of its four banks, the k-space unit and the
+FFT link between the influence pairs, and the spline unit, the sequencer and
+the force unit in the centre. Placement is timing driven and not fenced.
+
+7.3 Pins
+--------
+
+The FFT link ports, ``clk``, ``rst_n`` and the scan ports are on the south
+edge between 90.64 and 210.68 um, with ``clk`` and ``rst_n`` in the middle and
+the scan ports either side of them. On the north edge, ``net_in_*`` with
+``net_clk`` and ``net_rst_n`` lie between 90.64 and 126.36 um, west of the
+particle buffers, and ``net_out_*`` between 174.92 and 210.68 um, east of
+them. Pins are on M5 and M7.
+
+8 Clocks and scan
+=================
+
+The core tree is built from ``clk`` with BUFx4, BUFx8 and BUFx12f buffers,
+its wires estimated on M5. The macros' clock pins are taken off the tree while
+it is built. Each macro then gets a BUFx12f tap hung on the tree net whose
+arrival is nearest the register mean minus 50 ps, so the macros are clocked
+about 50 ps early. This eases the macros' 50 ps hold and gives the read path
+the same margin. At FF the lead shrinks, and hold into the macros is checked
+there at every stage. ``net_clk`` has a small tree of its own near the north
+edge.
+
+Every flip-flop is swapped for its scan twin (SDFH) after the floorplan. The
+twin has only QN, so each flop of a chain inverts. After a first placement the
+flops are stitched by location into eight chains on ``clk`` of 1,871 or 1,872
+flops and one chain on ``net_clk`` of 1,335. Each chain runs up the west half
+of its slab and down the east half, so it starts and ends near the south edge.
+A synchronizer's first stage is always followed in its chain by its own second
+stage, so no chain ends on a first stage. After the clock tree the chains are
+reordered leaf by leaf of the tree, which cut the hold buffers at the tree
+from 5,083 to about 540. ``scan_en`` drives a tree of 779 buffers in five
+levels, and every clock gate takes it on its test enable.
+
+9 Power grid
+============
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch (the M5
+straps also cross the macros' M4 supply pins), and M8 and M9 straps of 1.6 um
+at a 21.6 um pitch. The block is fed over its M9 straps, which are its supply
+pins. Each M8 strap sits in a gap between M6 pairs, so the M5 to M8 via stacks
+never land on an M6 strap of the other net. Via arrays use a cut pitch of
+0.078 um up to M8 and 0.114 um between M8 and M9. Signals and clocks are
+routed on M2 to M7 and clocks on M4 to M7.
+
+The static drop is limited to 2.5% per rail at the workload's power, with
+2.5 mW for each active 256x64 macro and 4 mW for each 256x128 macro. The
+block is the only level, so the whole budget is its own.
+
+10 Cell list and threshold voltages
+===================================
+
+The approved list is derived at build time from the installed ASAP7 Liberty
+files. It removes the AOI33, OAI33, AOI333 and OAI333 families, NAND4 and
+NOR4, the MAJ, MAJI and FA cells, and every SLVT flip-flop, latch and clock
+gate. Sequential cells are found by their Liberty groups (ff, latch,
+statetable and clock_gating_integrated_cell), not by name. Synthesis,
+placement, clock tree, repair and ECO load only the derived files, and the
+sign-off corners SS, TT and FF are given the same files. SLVT is used only in
+logic and buffers, at most 32% of standard-cell instances, with tap, fill and
+decap cells not counted. Synthesis prices SLVT cells up for their leakage,
+which keeps them near 18%, to leave room for repair at layout.
+
+11 Timing budgets
+=================
+
+The paths that bind are listed below, at SS with 5% OCV and 28.1 ps of
+uncertainty, against 909 ps.
+
+.. table:: Timing budgets
+
+   ==============================================  ==========================================
+   Path                                            Budget
+   ==============================================  ==========================================
+   macro clock to read register beside the macro   218 ps access, 240 ps with the 10% derate,
+                                                   plus wire and setup, about 300 ps
+   read register to lane register, about 100 um    about 200 ps
+   forwarding mux and 32-bit add                   about 350 ps (400 ps at synthesis)
+   lane to write register beside the macro         about 200 ps
+   FFT input port to first register                375 ps outside plus about 100 ps
+   network input port to first register            650 ps outside plus about 100 ps,
+                                                   against 1212 ps
+   32x32 and 32x18 products                        two stages each
+   ==============================================  ==========================================
+
+The block is one level, so flat timing across a hierarchy does not apply.
