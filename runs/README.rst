@@ -31,3 +31,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 001_first_synthesis.rst: cells by unit and the choice of two lanes per grid
 * 002_lane_counts.rst: whole-design counts at one and four lanes per grid
 * 003_first_layout.rst: the first floorplan, placement, clock tree and global route
+* 004_mutants.rst: coverage, mutation figures and the three surviving mutants
