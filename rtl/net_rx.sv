@@ -63,16 +63,16 @@ module net_rx (
   logic        net_clear;
   logic        port_open;
 
-  // A new request waits for the previous acknowledge to fall. CLEARED is
-  // left for WAIT if the acknowledge is gone, which only a random start can
-  // give, so the core side is always asked again before the ports reopen.
+  // A new request waits for the previous acknowledge to fall. The network
+  // reset holds the link in WAIT, so the handshake runs once the reset is
+  // released and the state is known from the first reset edge on. CLEARED
+  // is left for WAIT if the acknowledge is gone, which only a random start
+  // can give, so the core side is always asked again before the ports reopen.
   always_comb begin
     link_next = link_state;
     case (link_state)
       LINK_RUN: begin
-        if (net_reset) begin
-          link_next = LINK_WAIT;
-        end
+        link_next = LINK_RUN;
       end
       LINK_WAIT: begin
         if (!ack_synced) begin
@@ -87,14 +87,12 @@ module net_rx (
       LINK_CLEARED: begin
         if (!ack_synced) begin
           link_next = LINK_WAIT;
-        end else if (!net_reset) begin
+        end else begin
           link_next = LINK_RELEASE;
         end
       end
       LINK_RELEASE: begin
-        if (net_reset) begin
-          link_next = LINK_WAIT;
-        end else if (!ack_synced) begin
+        if (!ack_synced) begin
           link_next = LINK_RUN;
         end
       end
@@ -105,7 +103,11 @@ module net_rx (
   end
 
   always_ff @(posedge net_clk) begin
-    link_state <= link_next;
+    if (net_reset) begin
+      link_state <= LINK_WAIT;
+    end else begin
+      link_state <= link_next;
+    end
   end
 
   assign link_request = link_state[0];
