@@ -205,38 +205,30 @@ proc clock_leaf {flop} {
 # Moves a scan output from the old last flop of its chain to the new one,
 # at the first cell behind the old flop, or at the port itself where
 # repair left no buffer there
+# The old path to the port can share cells with functional logic, so it is
+# never rewired. The port gets a buffer from the new last flop, and the old
+# path is removed as far as it drives nothing else.
 proc reconnect_chain_end {port last} {
-  set net [port_net $port]
-  set hook ""
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match *dbITerm* $driver]} {
-      error "scan output $port is not driven by a chain"
-    }
-    set inst [$driver getInst]
-    if {[string match SDF* [[$inst getMaster] getName]]} break
-    set inputs [signal_inputs $inst]
-    if {[llength $inputs] != 1} {
-      error "scan output $port is driven through [$inst getName], not a buffer"
-    }
-    set hook [lindex $inputs 0]
-    set net [$hook getNet]
-  }
-  if {$hook ne ""} {
-    $hook disconnect
-    $hook connect $last
-    return
-  }
+  set old_net [port_net $port]
+  set driver [driver_of $old_net]
   set bterm [[block] findBTerm $port]
   $bterm disconnect
   set port_net [new_net ${port}_chain]
   $bterm connect $port_net
+
   set buffer [new_inst $::scan(leaf_buffer) ${port}_chain_buffer]
   [$buffer findITerm A] connect $last
   [$buffer findITerm Y] connect $port_net
-  lassign [center_of [$driver getInst]] x y
+  lassign [center_of [[driver_of $last] getInst]] x y
   $buffer setLocation [to_dbu $x] [to_dbu $y]
   $buffer setPlacementStatus PLACED
+
+  if {$driver ne "" && [string match *dbITerm* $driver]} {
+    prune [$driver getInst]
+  }
+  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
 }
 
 array set flop_of {}

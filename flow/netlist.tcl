@@ -85,6 +85,9 @@ proc has_loads {net} {
 # it that drive nothing either, such as the tie cell that held the scan
 # outputs low or buffers left behind on old scan paths.
 proc prune {inst} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    return
+  }
   set inputs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
