@@ -13,7 +13,7 @@ TOP     := pme
 
 .DELETE_ON_ERROR:
 .PHONY: all lib synth equiv equiv-placed counts check-cells check-cells-cases \
-        bench ci-flow ci clean FORCE
+        bench ci-flow ci signoff clean FORCE
 
 all: synth
 
@@ -137,6 +137,10 @@ CI_FLOW_TARGETS := lib synth equiv counts check-cells check-cells-cases
 
 -include flow/layout.mk
 
+# Own checks of netlists; they use the layout's variables
+include checks.mk
+include tools/checks.mk
+
 # ============================================================================
 # CI and cleaning
 # ============================================================================
@@ -146,6 +150,15 @@ ci-flow: $(CI_FLOW_TARGETS)
 # Every check of a landing; the README gives this as the test command
 ci:
 	scripts/ci.sh
+
+# Rebuild to GDS, run the own checks, then the whole sign-off
+SIGNOFF_JOBS := 4
+
+signoff: layout
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --out build/signoff/pme || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -1,0 +1,159 @@
+// ----------------------------------------------------------------------------
+// reset_x_tb.sv : both resets from an unknown start
+// ----------------------------------------------------------------------------
+module reset_x_tb;
+
+  localparam real CLK_NS     = 0.9375;
+  localparam real NET_CLK_NS = 1.25;
+  localparam real NET_PHASE  = 0.3;
+  localparam int  CORE_RESET = 4;
+  localparam int  NET_RESET  = 4;
+  localparam int  CREDITS    = 8;
+
+  // Handshake limit after the network reset rises, and the run after it
+  localparam int  READY_CLK  = 120;
+  localparam int  READY_NET  = 13;
+  localparam int  RUN_AFTER  = 400;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic clk       = 1'b0;
+  logic net_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic net_rst_n = 1'b0;
+
+  always #(CLK_NS / 2.0) clk = ~clk;
+
+  initial begin
+    #(NET_PHASE);
+    forever #(NET_CLK_NS / 2.0) net_clk = ~net_clk;
+  end
+
+  // Each reset is released after its minimum length of its own clock
+  int clk_edges = 0;
+  int net_edges = 0;
+  always @(posedge clk) clk_edges++;
+  always @(posedge net_clk) net_edges++;
+
+  initial begin
+    wait (clk_edges == CORE_RESET);
+    @(negedge clk);
+    rst_n = 1'b1;
+  end
+
+  realtime net_release;
+  initial begin
+    wait (net_edges == NET_RESET);
+    @(negedge net_clk);
+    net_rst_n = 1'b1;
+    net_release = $realtime;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  logic         net_in_ready;
+  logic         net_out_valid;
+  logic [127:0] net_out_data;
+  logic         fft_tx_valid;
+  logic         fft_tx_last;
+  logic [255:0] fft_tx_data;
+  logic         fft_rx_credit;
+  logic [8:0]   scan_out;
+
+  pme dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .net_clk       (net_clk),
+    .net_rst_n     (net_rst_n),
+    .net_in_valid  (1'b0),
+    .net_in_ready  (net_in_ready),
+    .net_in_config (1'b0),
+    .net_in_data   (128'd0),
+    .net_out_valid (net_out_valid),
+    .net_out_ready (1'b1),
+    .net_out_data  (net_out_data),
+    .fft_tx_valid  (fft_tx_valid),
+    .fft_tx_last   (fft_tx_last),
+    .fft_tx_data   (fft_tx_data),
+    .fft_tx_credit (1'b0),
+    .fft_rx_valid  (1'b0),
+    .fft_rx_last   (1'b0),
+    .fft_rx_data   (256'd0),
+    .fft_rx_credit (fft_rx_credit),
+    .scan_en       (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // Outputs are read in the middle of each cycle of their own clock, from the
+  // cycle after the last edge of the minimum reset length.
+  int errors  = 0;
+  int samples = 0;
+  int credits = 0;
+  bit ready   = 1'b0;
+  realtime ready_at;
+
+  function automatic void complain(input string text);
+    if (errors < 10)
+      $display("RESET ERROR %0.3f ns: %s", $realtime, text);
+    errors++;
+  endfunction
+
+  function automatic void expect_low(input logic value, input string name);
+    if (value !== 1'b0)
+      complain($sformatf("%s is %b, not its reset value 0", name, value));
+  endfunction
+
+  always @(negedge clk) begin
+    if (clk_edges >= CORE_RESET) begin
+      samples++;
+      expect_low(fft_tx_valid, "fft_tx_valid");
+      expect_low(fft_tx_last, "fft_tx_last");
+      if (fft_rx_credit === 1'b1 && rst_n === 1'b1)
+        credits++;
+      else if (fft_rx_credit !== 1'b0)
+        complain($sformatf("fft_rx_credit is %b while rst_n is %b", fft_rx_credit, rst_n));
+      if (credits > CREDITS)
+        complain($sformatf("%0d receive credits returned, not %0d", credits, CREDITS));
+    end
+  end
+
+  always @(negedge net_clk) begin
+    if (net_edges >= NET_RESET) begin
+      samples++;
+      expect_low(net_out_valid, "net_out_valid");
+      if ($isunknown(net_in_ready))
+        complain($sformatf("net_in_ready is %b", net_in_ready));
+      else if (net_in_ready && net_rst_n !== 1'b1)
+        complain("net_in_ready is high during the network reset");
+      else if (net_in_ready && !ready) begin
+        ready = 1'b1;
+        ready_at = $realtime;
+      end else if (!net_in_ready && ready)
+        complain("net_in_ready fell again without a reset");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+  initial begin
+    wait (net_rst_n === 1'b1 && rst_n === 1'b1);
+    #(READY_CLK * CLK_NS + READY_NET * NET_CLK_NS);
+    if (!ready)
+      complain("net_in_ready has not risen within 120 clk and 12 net_clk cycles of the reset");
+    #(RUN_AFTER * CLK_NS);
+    if (credits != CREDITS)
+      complain($sformatf("%0d receive credits returned, not %0d", credits, CREDITS));
+    $display("RESET SAMPLES %0d CREDITS %0d READY_NS %0.3f ERRORS %0d", samples, credits,
+             ready ? ready_at - net_release : -1.0, errors);
+    $display("RESET %s", errors == 0 ? "PASS" : "FAIL");
+    $finish;
+  end
+
+endmodule
