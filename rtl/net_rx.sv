@@ -62,8 +62,6 @@ module net_rx (
   logic        ack_synced;
   logic        net_clear;
   logic        port_open;
-  logic [2:0]  settle_count;
-  logic        settled;
 
   // A new request waits for the previous acknowledge to fall. The network
   // reset holds the link in WAIT, so the handshake runs once the reset is
@@ -77,7 +75,7 @@ module net_rx (
         link_next = LINK_RUN;
       end
       LINK_WAIT: begin
-        if (settled & !ack_synced) begin
+        if (!ack_synced) begin
           link_next = LINK_REQUEST;
         end
       end
@@ -111,20 +109,6 @@ module net_rx (
       link_state <= link_next;
     end
   end
-
-  // The acknowledge comes back through two synchronizers and a core-side
-  // register that no reset clears, so WAIT is held for seven cycles after
-  // the reset. By then the request has been low long enough for the
-  // acknowledge to be defined, even from an unknown start.
-  always_ff @(posedge net_clk) begin
-    if (net_reset) begin
-      settle_count <= 3'd0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 3'd1;
-    end
-  end
-
-  assign settled = settle_count == 3'd7;
 
   assign link_request = link_state[0];
 
