@@ -63,16 +63,16 @@ module net_rx (
   logic        net_clear;
   logic        port_open;
 
-  // A new request waits for the previous acknowledge to fall. The network
-  // reset holds the link in WAIT, so the handshake runs once the reset is
-  // released and the state is known from the first reset edge on. CLEARED
-  // is left for WAIT if the acknowledge is gone, which only a random start
-  // can give, so the core side is always asked again before the ports reopen.
+  // A new request waits for the previous acknowledge to fall. CLEARED is
+  // left for WAIT if the acknowledge is gone, which only a random start can
+  // give, so the core side is always asked again before the ports reopen.
   always_comb begin
     link_next = link_state;
     case (link_state)
       LINK_RUN: begin
-        link_next = LINK_RUN;
+        if (net_reset) begin
+          link_next = LINK_WAIT;
+        end
       end
       LINK_WAIT: begin
         if (!ack_synced) begin
@@ -87,12 +87,14 @@ module net_rx (
       LINK_CLEARED: begin
         if (!ack_synced) begin
           link_next = LINK_WAIT;
-        end else begin
+        end else if (!net_reset) begin
           link_next = LINK_RELEASE;
         end
       end
       LINK_RELEASE: begin
-        if (!ack_synced) begin
+        if (net_reset) begin
+          link_next = LINK_WAIT;
+        end else if (!ack_synced) begin
           link_next = LINK_RUN;
         end
       end
@@ -103,11 +105,7 @@ module net_rx (
   end
 
   always_ff @(posedge net_clk) begin
-    if (net_reset) begin
-      link_state <= LINK_WAIT;
-    end else begin
-      link_state <= link_next;
-    end
+    link_state <= link_next;
   end
 
   assign link_request = link_state[0];
