@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# layout.mk : layout stages from floorplan to global route
+# layout.mk : layout stages from floorplan to GDS
 # ----------------------------------------------------------------------------
 
 # Each stage restarts from the DEF of the one before. A stage is redone when
 # the hash of its inputs changes: the hash file is rewritten only then.
 
-.PHONY: floorplan scan place picture cts route layout-ci layout-cases \
-        check-floorplan check-floorplan-cases
+.PHONY: floorplan scan place picture cts route droute eco gds final-picture layout \
+        layout-ci layout-cases check-floorplan check-floorplan-cases
 
 # ============================================================================
 # Inputs
@@ -30,6 +30,8 @@ LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC     := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
 PNR_HOOK       := $(wildcard tools/pnr_hook.tcl)
 FLOW_COMMON    := flow/settings.tcl flow/common.tcl $(PNR_HOOK)
+ROUTE_HOOK     := $(wildcard tools/route_hook.tcl)
+ROUTED_COMMON  := $(FLOW_COMMON) flow/routed.tcl $(ROUTE_HOOK)
 
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
               TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
@@ -47,6 +49,13 @@ CHAIN_LIST     := $(LAYOUT_DIR)/pme_chains.tsv
 CTS_DEF        := $(LAYOUT_DIR)/pme_cts.def
 CTS_CHAIN_LIST := $(LAYOUT_DIR)/pme_chains_cts.tsv
 ROUTE_DEF      := $(LAYOUT_DIR)/pme_groute.def
+ROUTE_GUIDE    := $(LAYOUT_DIR)/pme_groute.guide
+DROUTE_DEF     := $(LAYOUT_DIR)/pme_droute.def
+FINAL_DEF      := $(LAYOUT_DIR)/pme_final.def
+FINAL_NETLIST  := $(LAYOUT_DIR)/pme_final.v
+FINAL_GDS      := $(LAYOUT_DIR)/pme.gds
+ROUTED_PNG     := $(LAYOUT_DIR)/pme_routed.png
+ROUTED_SMALL   := $(LAYOUT_DIR)/pme_routed_small.png
 
 # ============================================================================
 # Hashes
@@ -129,7 +138,7 @@ $(CTS_DEF) $(CTS_CHAIN_LIST) &: $(LAYOUT_DIR)/cts.sha256
 $(eval $(call stage_hash,route,$$(PNR_ID),$(CTS_DEF) $(LAYOUT_SDC) $(FLOW_COMMON) \
   flow/route.tcl))
 
-$(ROUTE_DEF): $(LAYOUT_DIR)/route.sha256
+$(ROUTE_DEF) $(ROUTE_GUIDE) &: $(LAYOUT_DIR)/route.sha256
 	$(call run_pnr,route,flow/route.tcl)
 	@cat $(LAYOUT_DIR)/reports/groute.slack
 	@awk '/GRT-0096/ { table = "" } /GRT-0096/, /^Total/ { table = table $$0 "\n" } \
@@ -214,3 +223,65 @@ layout-cases: $(PLACED_DEF) check-floorplan-cases
 	    tail -n 20 $$log >&2; exit 1; }; \
 	  echo "refused $$case: $$(grep -m 1 -E "$$expect" $$log)"; \
 	done
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+$(eval $(call stage_hash,droute,$$(PNR_ID),$(ROUTE_DEF) $(ROUTE_GUIDE) $(LAYOUT_SDC) \
+  $(ROUTED_COMMON) flow/droute.tcl))
+
+$(DROUTE_DEF): $(LAYOUT_DIR)/droute.sha256
+	$(call run_pnr,droute,flow/droute.tcl,ROUTE_HOOK=$(ROUTE_HOOK))
+	@cat $(LAYOUT_DIR)/reports/droute.route $(LAYOUT_DIR)/reports/droute.slack
+
+droute: $(DROUTE_DEF)
+
+# ============================================================================
+# ECO on the routed design
+# ============================================================================
+
+$(eval $(call stage_hash,eco,$$(PNR_ID),$(DROUTE_DEF) $(LAYOUT_SDC) $(ROUTED_COMMON) flow/eco.tcl))
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/eco.sha256
+	$(call run_pnr,eco,flow/eco.tcl,ROUTE_HOOK=$(ROUTE_HOOK))
+	@cat $(LAYOUT_DIR)/reports/final.route $(LAYOUT_DIR)/reports/final.slack
+
+eco: $(FINAL_DEF)
+
+# ============================================================================
+# GDS and pictures
+# ============================================================================
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_GDS   := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+                  $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(eval $(call stage_hash,gds,klayout,$(FINAL_DEF) $(PLATFORM_GDS) flow/gds.py))
+
+$(FINAL_GDS): $(LAYOUT_DIR)/gds.sha256
+	@echo "layout: gds ($@)"
+	@$(LAYOUT_ENV) GDS_DEF=$(FINAL_DEF) GDS_OUT=$@.tmp $(KLAYOUT_PYTHON) flow/gds.py \
+	  > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log >&2; exit 1; }
+	@mv $@.tmp $@
+	@grep '^gds:' $(LAYOUT_DIR)/logs/gds.log
+
+$(eval $(call stage_hash,final_picture,$$(OPENROAD_ID),$(FINAL_DEF) flow/picture.tcl))
+
+# $(call routed_picture,PNG,RESOLUTION)
+define routed_picture
+	@echo "layout: picture ($(1))"
+	@$(LAYOUT_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(1) PICTURE_RESOLUTION=$(2) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash \
+	  -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/$(notdir $(1)).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(notdir $(1)).log >&2; exit 1; }
+endef
+
+# The die is 301 um wide: 0.1 um a pixel in full, 0.4 for about 800 pixels
+$(ROUTED_PNG) $(ROUTED_SMALL) &: $(LAYOUT_DIR)/final_picture.sha256
+	$(call routed_picture,$(ROUTED_PNG),0.1)
+	$(call routed_picture,$(ROUTED_SMALL),0.4)
+
+gds: $(FINAL_GDS)
+final-picture: $(ROUTED_PNG)
+layout: $(FINAL_GDS) $(ROUTED_PNG)

@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/synth/pme.v"
-def   = "build/layout/pme_droute.def"
+def   = "build/layout/pme_final.def"
 gds   = "build/layout/pme.gds"
 
 # ============================================================================
@@ -50,6 +50,29 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
+# Crossings between clk and net_clk
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_net_rx.flush_ack", "u_net_rx.link_state[0]",
+          "u_net_rx.u_force_fifo.read_gray", "u_net_rx.u_force_fifo.write_gray",
+          "u_net_rx.u_input_fifo.read_gray", "u_net_rx.u_input_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and the level request and acknowledge of the network reset handshake, each bit into its own two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_net_rx.u_input_fifo.g_entry[*].word"]
+to     = ["u_net_rx.head_record"]
+reason = "an input FIFO word is written at the edge that moves the write pointer, so it has settled before the synchronised pointer shows it, and is not written again until the read pointer has passed it. head_record is clocked through a gate whose enable needs read_valid, which comes from the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_net_rx.u_force_fifo.g_entry[*].word"]
+to     = ["u_net_rx.net_out_data"]
+reason = "a force FIFO word is written at the edge that moves the write pointer, so it has settled before the synchronised pointer shows it, and is not written again until the read pointer has passed it. net_out_data is clocked through a gate whose enable needs read_valid, which comes from the synchronised write pointer"
 
 # ============================================================================
 # Scan

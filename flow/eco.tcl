@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing and limit repair on the routed design
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+
+load_stage $layout_dir/pme_droute.def {ss ff}
+keep_hand_built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/eco_start.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $layout_dir/eco_start.spef
+}
+report_slack_table eco_start {ss ff}
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+
+set slew_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# The functional mode holds scan_en at 0, which hides the slew of the nets
+# behind it. Those nets switch in shift mode, so limits are repaired once
+# more with the enable free.
+unset_case_analysis [get_ports $scan(enable)]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# The hand-built tree is kept from repair, and its leaves miss the
+# library's 320 ps slew limit at SS once the routed wire is extracted. Each
+# of its buffers whose loads see more than 290 ps moves up one size. A
+# larger buffer loads its parent more, so this runs for a few rounds.
+set scan_tree_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                     BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set scan_slew_target 290.0
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set grown 0
+  foreach inst [get_cells scan_en_tree_*] {
+    if {[worst_load_slew $inst] <= $scan_slew_target} continue
+    set size [lsearch -exact $scan_tree_sizes [get_property $inst ref_name]]
+    if {$size < 0 || $size == [llength $scan_tree_sizes] - 1} continue
+    unset_dont_touch $inst
+    replace_cell $inst [lindex $scan_tree_sizes [expr {$size + 1}]]
+    set_dont_touch $inst
+    incr grown
+  }
+  puts "scan enable tree, round $round: $grown buffers grown"
+  if {$grown == 0} break
+}
+set_case_analysis 0 [get_ports $scan(enable)]
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+# Hold is repaired last, so that setup repair cannot take back what it
+# gained
+repair_timing -setup -setup_margin $timing(setup_margin)
+repair_timing -hold -hold_margin $timing(hold_margin)
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# ============================================================================
+# Incremental route
+# ============================================================================
+
+# Nets whose pins changed, moved or are new lose their wires, and only they
+# are routed again
+set after [cell_places]
+set touched {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set changed [expr {[dict size $after] - [dict size $before]}]
+puts "eco: [dict size $touched] nets to route again, $changed cells added"
+
+global_route -end_incremental
+place_fillers
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -droute_time_limit 2400 -or_seed 1 \
+  -output_drc [report_file eco.drc.rpt] -verbose 1
+
+# ============================================================================
+# Saved design
+# ============================================================================
+
+rename_clashing_nets
+save_routed pme_final
+
+report_routed final [list "nets routed again" [dict size $touched] "cells added" $changed]
