@@ -74,15 +74,16 @@ put_pair [role grid_b 1]    [role grid_b 0]    $east_pair   0
 
 # Banks 2 and 3 stacked at the middle of the west and east edges, on M4
 # tracks
-set stack_y [expr {$bank_h + ($die_h - 4 * $bank_h) / 2.0}]
+set stack_gap $floorplan(stack_gap)
+set stack_y [expr {$bank_h + ($die_h - 4 * $bank_h - $stack_gap) / 2.0}]
 set stack_y [expr {0.048 * round($stack_y / 0.048)}]
 if {$stack_y < $bank_h} {
   error "die height $die_h um leaves no room for banks 2 and 3 between the corner pairs"
 }
 put_macro [role grid_a 2] 0 $stack_y $macro_pins_east
-put_macro [role grid_a 3] 0 [expr {$stack_y + $bank_h}] $macro_pins_east
+put_macro [role grid_a 3] 0 [expr {$stack_y + $bank_h + $stack_gap}] $macro_pins_east
 put_macro [role grid_b 2] [expr {$die_w - $bank_w}] $stack_y $macro_pins_west
-put_macro [role grid_b 3] [expr {$die_w - $bank_w}] [expr {$stack_y + $bank_h}] $macro_pins_west
+put_macro [role grid_b 3] [expr {$die_w - $bank_w}] [expr {$stack_y + $bank_h + $stack_gap}] $macro_pins_west
 
 # North corners, two pairs each
 set north_y [expr {$die_h - $bank_h}]

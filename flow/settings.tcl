@@ -20,6 +20,10 @@ set floorplan(halo_x)        5.4
 set floorplan(halo_y)        1.08
 set floorplan(min_row)       14.0      ;# shortest row piece that gets taps
 
+# Stacked banks keep a gap, because their supply rails on M4 run along the
+# top and bottom edges and break spacing where two macros abut.
+set floorplan(stack_gap)     2.16
+
 set floorplan(tap_cell)      TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance)  30
 
