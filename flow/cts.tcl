@@ -213,10 +213,12 @@ proc reconnect_chain_end {port last} {
   set driver [driver_of $old_net]
   set bterm [[block] findBTerm $port]
   $bterm disconnect
-  set port_net [new_net ${port}_chain]
+  # Bus brackets are left out of the new names, which extraction would escape
+  set base [string map {[ _ ] {}} $port]
+  set port_net [new_net ${base}_chain]
   $bterm connect $port_net
 
-  set buffer [new_inst $::scan(leaf_buffer) ${port}_chain_buffer]
+  set buffer [new_inst $::scan(leaf_buffer) ${base}_chain_buffer]
   [$buffer findITerm A] connect $last
   [$buffer findITerm Y] connect $port_net
   lassign [center_of [[driver_of $last] getInst]] x y
