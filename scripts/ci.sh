@@ -41,8 +41,9 @@ signoff_step() {
 step model        python3 model/test_model.py
 step cell-cases   make check-cells-cases
 
-# Specification, bench and mutants
+# Specification, bench and mutants; the corners need the derived Liberty
 mkdir -p build/signoff
+step lib          make lib
 step signoff-function signoff_step build/signoff/ci --only lock,design,bench,coverage,mutants
 
 # Flow through global placement
