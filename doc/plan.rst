@@ -414,7 +414,8 @@ of ``grid_array`` are valid only in the cycle of ``acc_valid``.
 7.1 Outline
 -----------
 
-The die is a 3:2 rectangle with its long edges north and south. Its size is
+The die is a 3:2 rectangle with its long edges north and south. The RTL and
+this outline are frozen, so the outline below is the block's from here on. Its size is
 set by the first synthesis (run 001): 12,127 um2 of standard cells and
 19,663 um2 of macros fill 52% of a core of 61,135 um2. The height is the
 multiple of 2.16 um nearest the square root of two thirds of that area, and
@@ -442,7 +443,9 @@ Every macro is flush with a die edge, with its pins facing the core. Pairs
 stand back to back with their pin edges facing across a shared channel of
 10.8 um, which opens toward the core. Keep-outs are 5.4 um beside a macro
 (half a channel, so no row is left inside a channel) and 1.08 um above and
-below it. Only the orientations R0 (pins on the west edge) and MY (pins on
+below it. The stacked banks on the side edges stand 2.16 um apart, because
+their supply rails on M4 run along their top and bottom edges. Only the
+orientations R0 (pins on the west edge) and MY (pins on
 the east edge) are used, because the other two would move the M4 pins off
 their tracks. The macros are placed as listed below. Grid B mirrors grid A
 about the vertical centre line.
@@ -453,7 +456,7 @@ about the vertical centre line.
    Macros                           Place                                Lower left (um)
    ===============================  ===================================  ================
    grid A banks 0, 1                south-west corner, a pair            (0, 0), (27.52, 0)
-   grid A banks 2, 3                west edge, stacked                   (0, 58.46), (0, 100.46)
+   grid A banks 2, 3                west edge, stacked, 2.16 um apart    (0, 57.36), (0, 101.52)
    grid A banks 4 to 7              north-west corner, two pairs         y = 158.88
    grid B banks 0 to 7              mirrored on the east side
    influence tables 0, 1            south, west of the FFT pins          (44.24, 0), (71.76, 0)

@@ -19,7 +19,14 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
    002   0a1c550     synthesis      -433/-392  -         -        -         -      9,674 /     83,263 /
                      (1, 4 lanes)                                                  19,702      185,303
    003   c413339     global route   +23.5      0         +9.3 FF  508       -      14,116      116,453
+   005   789355b     routed, ECO    +14.6      0         +11.0    601       32     14,747      120,974
+   006   f461347     routed, ECO,   +15.2      0         met      -         28     -           -
+                     sign-off
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
+
+Runs 005 and 006 give laypnr's figures with its own extraction; run 006's
+sign-off figures are in its record. The DRC column counts the router's
+markers.
 
 The synthesis slacks of runs 001 and 002 are the synthesis tool's own figure
 with ideal clocks and fan-out wires before any repair. Run 003 gives laypnr's
@@ -32,3 +39,5 @@ figures after repair, at SS for setup and at FF for hold.
 * 002_lane_counts.rst: whole-design counts at one and four lanes per grid
 * 003_first_layout.rst: the first floorplan, placement, clock tree and global route
 * 004_mutants.rst: coverage, mutation figures and the three surviving mutants
+* 005_routed_equivalence.rst: the first routed design and the scan chain end that broke equivalence
+* 006_signoff.rst: the whole sign-off of the routed design and the own checks
