@@ -32,7 +32,7 @@ below with the run that gave it.
    rtl           PASS      7 of 7
    crossings     PASS      7 of 7
    electrical    PASS      13 of 13
-   slack         PASS      36 of 36, every mode and corner
+   slack         PASS      36 of 36; setup +25.9 ps at SS, hold +10.8 ps at FF
    clocks        PASS      16 of 16
    corners       PASS
    sdc           PASS
@@ -42,11 +42,11 @@ below with the run that gave it.
                            nets named with brackets
    power         PASS      4 of 4 on the last layout; an error on the first
    gatesim       PASS      22 of 22, synthesized and final netlists, first layout
+   ir            PASS      1.81% (12.6 mV) on the last layout
    goals         PASS      throughput goals 32, 32 and 1.0
    ============  ========  ==========================================================
 
-The checks routing, drc and mutants of the whole run, and ir of the second
-run, had not ended when the work was committed. The earlier whole run, on the layout
+The checks routing, drc and mutants of the whole run had not ended when the work was committed. The earlier whole run, on the layout
 with the scan-chain fault of run 005, failed drc on M4.S.2 (92 markers, the
 SRAMs' own rails drawn as metal in the merged GDS, since left out), M6.W.2
 (216) and V7.M7.EN.1 (14), both on the M5 to M8 supply via stacks of the

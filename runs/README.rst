@@ -20,7 +20,7 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      (1, 4 lanes)                                                  19,702      185,303
    003   c413339     global route   +23.5      0         +9.3 FF  508       -      14,116      116,453
    005   789355b     routed, ECO    +14.6      0         +11.0    601       32     14,747      120,974
-   006   f461347     routed, ECO,   +15.2      0         met      -         28     -           -
+   006   3c10bd2     routed, ECO,   +25.9      0         +10.8    -         28     -           -
                      sign-off
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
