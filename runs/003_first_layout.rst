@@ -9,7 +9,7 @@ The netlist of run 001 went through floorplan, scan insertion, placement,
 clock tree and global route with the flow at commit c413339 (``make route``,
 8 threads). The figures are listed below.
 
-.. table:: Figures by stage, laypnr's timer
+.. table:: Figures by stage, the router's timer
 
    ============  ============  ==========  ============  ==========
    Stage         SS setup      SS hold     FF hold       Overflow

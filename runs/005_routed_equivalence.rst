@@ -47,7 +47,7 @@ scan flop (commit 789355b). The results before and after are listed below.
    equiv                     FAIL, 12 regs     PASS, 6 of 6
    crossings                 FAIL (unlisted)   PASS, 7 of 7
    scan shift, 9 chains      PASS              PASS
-   SS setup (laypnr, final)  +39.7 ps (sign-   +14.6 ps
+   SS setup (router, final)  +39.7 ps (sign-   +14.6 ps
                              off, before)
    router violations         32                32
    ========================  ================  ================

@@ -24,12 +24,12 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
-Runs 005 and 006 give laypnr's figures with its own extraction; run 006's
+Runs 005 and 006 give the router's figures with its own extraction; run 006's
 sign-off figures are in its record. The DRC column counts the router's
 markers.
 
 The synthesis slacks of runs 001 and 002 are the synthesis tool's own figure
-with ideal clocks and fan-out wires before any repair. Run 003 gives laypnr's
+with ideal clocks and fan-out wires before any repair. Run 003 gives the router's
 figures after repair, at SS for setup and at FF for hold.
 
 2 Records
