@@ -22,11 +22,13 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
    005   789355b     routed, ECO    +14.6      0         +11.0    601       32     14,747      120,974
    006   3c10bd2     routed, ECO,   +25.9      0         +10.8    -         28     -           -
                      sign-off
+   007   1e32856     whole          +25.9      0         +10.8    -         348    14,700      -
+                     sign-off
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
 sign-off figures are in its record. The DRC column counts the router's
-markers.
+markers up to run 006, and the sign-off deck's markers from run 007 on.
 
 The synthesis slacks of runs 001 and 002 are the synthesis tool's own figure
 with ideal clocks and fan-out wires before any repair. Run 003 gives the router's
@@ -41,3 +43,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 004_mutants.rst: coverage, mutation figures and the three surviving mutants
 * 005_routed_equivalence.rst: the first routed design and the scan chain end that broke equivalence
 * 006_signoff.rst: the whole sign-off of the routed design and the own checks
+* 007_whole_signoff.rst: the first whole sign-off run to its end, and runs/signoff.csv
