@@ -366,6 +366,18 @@ module pme_tb;
     end
   end
 
+  // The design's assertions are held off until both reset registers have
+  // been clocked, because a random start can leave them deasserted at the
+  // first edge.
+  initial begin : assertion_start
+    $assertoff(0, dut);
+    fork
+      repeat (2) @(posedge clk);
+      repeat (2) @(posedge net_clk);
+    join
+    $asserton(0, dut);
+  end
+
   task automatic start_resets(input int core_cycles, input int net_cycles);
     core_left = core_cycles;
     net_left = net_cycles;
