@@ -276,17 +276,23 @@ cleared.
 
 A network reset alone empties both FIFOs through a request and acknowledge
 handshake with the core side, so that no synchronizer samples a pointer while it
-is cleared. On the request the core ends a spread or gather phase: it discards
-the particle buffers, lets the particle in the lanes finish without writing its
-force, and returns to the state with no mode applied. A transform that is
-running completes unchanged. ``net_in_ready`` and ``net_out_valid`` stay low
-from the first edge at which ``net_rst_n`` is seen low until the handshake has
-ended, which takes at most 120 clk cycles plus 12 net_clk cycles after
-``net_rst_n`` rises.
+is cleared. The request is raised at the first edge at which ``net_rst_n`` is
+seen low and is held while the reset lasts. The core side takes no record from
+the input FIFO and writes no force into the force FIFO from 3 clk cycles after
+that edge until both FIFOs have been emptied. On the request the core ends a
+spread or gather phase: it discards the particle buffers, lets the particle in
+the lanes finish without writing its force, and returns to the state with no
+mode applied. A transform that is running completes unchanged.
+``net_in_ready`` and ``net_out_valid`` stay low from the first edge at which
+``net_rst_n`` is seen low until the handshake has ended, which takes at most
+120 clk cycles plus 12 net_clk cycles after ``net_rst_n`` rises.
 
 Both resets together clear both domains. The handshake then completes while
 ``rst_n`` is still low or after it rises, and the bound above counts from the
-later of the two resets rising.
+later of the two resets rising. At power-up, when no register holds a known
+value, both resets must go low within 2 clk cycles of each other and be held
+for at least their minimum lengths. ``net_in_ready`` and ``net_out_valid`` are
+then known from the first cycle after the minimum lengths.
 
 A transfer can still take place at the first edge at which a reset is sampled
 low, because the port registers load their reset values at that edge. None

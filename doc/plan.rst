@@ -402,6 +402,18 @@ ends its phase, clears its own pointers and raises an acknowledge, the network
 side clears its pointers and drops the request, and the core drops the
 acknowledge. Each pointer is changed only before the signal that tells the other
 side to sample it, so every synchronized pointer is settled when it is read.
+The core side reads and writes the FIFOs only while it sees neither the request
+nor its own acknowledge.
+
+The request is raised from the ``net_rst_n`` pin at the first edge at which it
+is low, two cycles before ``net_reset`` rises, and is held until ``net_reset``
+falls. The network side does not read the acknowledge in that time, which is at
+least six net_clk cycles (7.5 ns). An acknowledge left from an earlier request
+falls at most 3 clk cycles after the new request rises and is seen by the
+network side at most 3 net_clk cycles later (6.6 ns in all), so it has fallen
+before it is read. The pin also gives the link state a known value from the
+first edge after power-up, and the core sees the request within 3 clk cycles,
+before a core reset of minimum length ends.
 
 The interval between two ``acc_valid`` strobes is at least 11 cycles, because
 the force unit shares one 32x32 multiplier. The k-space unit's latency is five

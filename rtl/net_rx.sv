@@ -48,71 +48,63 @@ module net_rx (
   // ==========================================================================
 
   // Bit 0 is the request itself, so the synchronizer samples a flop
-  typedef enum logic [2:0] {
-    LINK_RUN     = 3'b000,
-    LINK_WAIT    = 3'b010,
-    LINK_REQUEST = 3'b001,
-    LINK_CLEARED = 3'b011,
-    LINK_RELEASE = 3'b100
+  typedef enum logic [1:0] {
+    LINK_RUN     = 2'b00,
+    LINK_REQUEST = 2'b01,
+    LINK_CLEARED = 2'b11,
+    LINK_RELEASE = 2'b10
   } link_state_t;
 
   link_state_t link_state;
   link_state_t link_next;
+  logic        link_reset;
   logic        link_request;
   logic        ack_synced;
   logic        net_clear;
   logic        port_open;
 
-  // A new request waits for the previous acknowledge to fall. CLEARED is
-  // left for WAIT if the acknowledge is gone, which only a random start can
-  // give, so the core side is always asked again before the ports reopen.
+  // The request is raised at the first edge at which net_rst_n is low and
+  // held until net_reset falls, at least six cycles, without reading the
+  // acknowledge. That covers the round trip through both synchronizers, so
+  // an acknowledge left from an earlier request has fallen by then. The pin
+  // also gives the link a known state from the first edge after power-up.
+  assign link_reset = ~net_rst_n | net_reset;
+
   always_comb begin
     link_next = link_state;
     case (link_state)
-      LINK_RUN: begin
-        if (net_reset) begin
-          link_next = LINK_WAIT;
-        end
-      end
-      LINK_WAIT: begin
-        if (!ack_synced) begin
-          link_next = LINK_REQUEST;
-        end
-      end
       LINK_REQUEST: begin
         if (ack_synced) begin
           link_next = LINK_CLEARED;
         end
       end
       LINK_CLEARED: begin
-        if (!ack_synced) begin
-          link_next = LINK_WAIT;
-        end else if (!net_reset) begin
-          link_next = LINK_RELEASE;
-        end
+        link_next = LINK_RELEASE;
       end
       LINK_RELEASE: begin
-        if (net_reset) begin
-          link_next = LINK_WAIT;
-        end else if (!ack_synced) begin
+        if (!ack_synced) begin
           link_next = LINK_RUN;
         end
       end
       default: begin
-        link_next = LINK_WAIT;
+        link_next = LINK_RUN;
       end
     endcase
   end
 
   always_ff @(posedge net_clk) begin
-    link_state <= link_next;
+    if (link_reset) begin
+      link_state <= LINK_REQUEST;
+    end else begin
+      link_state <= link_next;
+    end
   end
 
   assign link_request = link_state[0];
 
   // Network pointers are cleared on entry to CLEARED, at least one cycle
   // before the request falls and the core samples them again.
-  assign net_clear = (link_state == LINK_CLEARED) | ((link_state == LINK_REQUEST) & ack_synced);
+  assign net_clear = (link_state == LINK_CLEARED) | ((link_state == LINK_REQUEST) & ack_synced & ~link_reset);
   assign port_open = link_state == LINK_RUN;
 
   // ==========================================================================
@@ -384,5 +376,12 @@ module net_rx (
       buffer_not_full : assert (!buffer_full);
     end
   end
+
+  // Request held through the network reset
+  assert property (@(posedge net_clk) !net_rst_n |=> link_request);
+
+  // No pointer cleared while the other side may still use it
+  assert property (@(posedge net_clk) disable iff (link_reset !== 1'b0 || core_reset !== 1'b0) net_clear |-> !core_active);
+  assert property (@(posedge clk) disable iff (link_reset !== 1'b0 || core_reset !== 1'b0) core_clear |-> !port_open);
 
 endmodule
