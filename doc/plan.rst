@@ -516,12 +516,28 @@ levels, and every clock gate takes it on its test enable.
 9 Power grid
 ============
 
-The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch (the M5
-straps also cross the macros' M4 supply pins), and M8 and M9 straps of 1.6 um
-at a 21.6 um pitch. The block is fed over its M9 straps, which are its supply
-pins. Each M8 strap sits in a gap between M6 pairs, so the M5 to M8 via stacks
+The grid has M1 and M2 rails and the straps listed below, each pitch holding
+one VDD and one VSS strap. The M5 straps also cross the macros' M4 supply
+pins. The block is fed over its M9 straps, which are its supply pins and end
+on the die edge.
+
+.. table:: Supply straps
+
+   =====  ==========  ==========
+   Layer  Width (um)  Pitch (um)
+   =====  ==========  ==========
+   M5     0.12        5.4
+   M6     0.288       5.4
+   M8     1.6         10.8
+   M9     1.6         21.6
+   =====  ==========  ==========
+
+Each M8 strap sits in a gap between M6 pairs, so the M5 to M8 via stacks
 never land on an M6 strap of the other net. Via arrays use a cut pitch of
-0.078 um up to M8 and 0.114 um between M8 and M9. Signals and clocks are
+0.078 um up to M8 and 0.114 um between M8 and M9. A stack from M5 to M8 has
+at most eight cuts on each of V5, V6 and V7, so its M6 and M7 pads are 0.6 um
+tall and stay under the 0.64 um limit on M6 width. Its V7 cuts are the kit's
+fixed VIA78, whose M7 reaches 11 nm past each cut at both ends. Signals are
 routed on M2 to M7 and clocks on M4 to M7.
 
 The static drop is limited to 2.5% per rail at the workload's power, with

@@ -20,9 +20,12 @@ foreach layer $pdn(rails) {
   add_pdn_stripe -grid core -layer $layer -width $pdn(rail_w) -followpins
 }
 
+# The pin straps are drawn to the die edge. Left to the grid's outline they
+# pass it by half an M1 rail.
 foreach {layer strap_w spacing pitch offset} $pdn(straps) {
+  set extend [expr {$layer eq $pdn(pin_layer) ? "-extend_to_boundary" : ""}]
   add_pdn_stripe -grid core -layer $layer -width $strap_w -spacing $spacing \
-    -pitch $pitch -offset $offset
+    -pitch $pitch -offset $offset {*}$extend
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -31,7 +34,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 run parallel, so M8 is reached from the M5 straps. The stack
 # passes V5 to V7, whose arrays need a wider pitch than pdngen chooses.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m5_m8)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m5_m8) \
+  -max_rows $pdn(stack_rows) -fixed_vias $pdn(stack_via)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 # ============================================================================
@@ -47,7 +51,8 @@ add_pdn_stripe -grid macros -layer $layer -width $strap_w -spacing $spacing \
   -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m5_m8)
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m5_m8) \
+  -max_rows $pdn(stack_rows) -fixed_vias $pdn(stack_via)
 
 pdngen
 
@@ -55,9 +60,8 @@ pdngen
 # Supply pins
 # ============================================================================
 
-# Supply pins on the top layer alone, and inside the die. The grid also
-# marks the lower straps where they end on the die edge, and lets M9 run
-# a few nanometres past it.
+# Supply pins on whole M9 straps alone. The grid also marks the lower
+# straps where they end on the die edge, and both ends of each M9 strap.
 set die [[block] getDieArea]
 foreach net {VDD VSS} {
   foreach bterm [[[block] findNet $net] getBTerms] {
@@ -65,10 +69,9 @@ foreach net {VDD VSS} {
       set kept {}
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
-        if {[$layer getName] eq $pdn(pin_layer)} {
-          lappend kept [list $layer [expr {max([$box xMin], [$die xMin])}] \
-            [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
-            [expr {min([$box yMax], [$die yMax])}]]
+        if {[$layer getName] eq $pdn(pin_layer)
+            && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
       odb::dbBPin_destroy $bpin

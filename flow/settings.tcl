@@ -67,12 +67,13 @@ set pdn(rail_w)  0.018
 
 # Each M8 strap sits in a gap between M6 pairs, VDD and VSS one M6 pitch
 # apart, so that the M5 to M8 stacks never land on an M6 strap of the
-# other net.
+# other net. M8 runs at half the M9 pitch because the stacks are held to
+# eight cuts (below), and the SRAMs' drop needs twice as many of them.
 #                layer  width  spacing  pitch  offset
 set pdn(straps) {
                  M5     0.12   0.072    5.4    0.300
                  M6     0.288  0.096    5.4    0.513
-                 M8     1.6    3.8      21.6   2.700
+                 M8     1.6    3.8      10.8   2.700
                  M9     1.6    3.8      21.6   2.700
 }
 set pdn(macro_strap)  {M5 0.12 0.072 5.4 2.7}
@@ -82,6 +83,13 @@ set pdn(macro_halo)   1.08
 # Cut pitches that keep V6, V7 and V8 arrays legal under the sign-off deck
 set pdn(cut_pitch_m5_m8)  0.078
 set pdn(cut_pitch_m8_m9)  0.114
+
+# M5 to M8 stacks are held to eight cuts a layer, so that their M6 and M7
+# pads (0.6 um) stay under the 0.64 um limit on M6 width. The kit's fixed
+# VIA78 gives each V7 11 nm of M7 at its ends, which the generated rule does
+# not.
+set pdn(stack_rows)       8
+set pdn(stack_via)        VIA78
 
 # ============================================================================
 # Routing
