@@ -49,3 +49,8 @@ The ``random_start`` run passes at the seed that the sign-off command uses.
 With other simulator seeds, concurrent assertions in force_sum, grid_array and
 spline fire at the first edge, before the reset register has been clocked,
 because a two-state random start can leave ``core_reset`` low there.
+
+The testbench of commit 0bc99e7 holds the design's assertions off until both
+reset registers have been clocked twice. The run then passed at 16 Verilator
+seeds between 1 and 20, seven of which had failed before, and a deliberately
+false assertion in force_sum still fired at 6 ns, after the reset.
