@@ -18,7 +18,7 @@ of the top-level testbench (``+test=NAME``); run records are in runs/.
    R1    serious   A mode packet behind the last particle was applied while     A packet waits until the current phase has finished, and          ``ordering``
                    that particle's writes were in flight, the gather packet     particles are admitted only in a spread or gather phase after
                    during the transform, and particles during the clear         its clear (interface section 4.2)
-   R2    serious   A network reset alone cleared a Gray pointer that the        Both FIFOs belong to the network reset and are emptied through   ``net_reset``, ``reset_sweep``,
+   R2    serious   A network reset alone cleared a Gray pointer that the        Both FIFOs belong to the network reset and are emptied through   ``net_reset``, ``sweep``,      
                    core side was sampling, and a core reset alone let           a four-phase handshake; a core reset keeps their contents          ``core_reset``
                    records in and then flushed them                             (plan section 6)
    R3    serious   A core reset alone during the k-space pass left the credit   The engine's end of the link is reset by the same ``rst_n``;     ``core_reset``
