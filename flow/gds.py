@@ -79,17 +79,30 @@ for cell in list(layout.each_cell()):
     cell.copy_tree(source)
 
 # The SRAMs keep their outline, pins and labels, but no drawn metal. Their
-# LEF's supply rails end 24 nm from their signal pins, which breaks M4
-# spacing inside the black box.
+# LEF's M4 supply rails end 24 nm from their own signal pins, which breaks
+# the 40 nm M4 spacing inside the black box, so the rails are drawn 16 nm
+# shorter at each end. The grid's vias land microns away from those ends.
 with open(os.path.join(platform, "KLayout", "asap7.lyt")) as lyt:
     metals = {int(number) for number in re.findall(r"'M\d : (\d+)/0'", lyt.read())}
+rail_trim = int(round(0.016 / layout.dbu))
+rail_length = int(round(1.0 / layout.dbu))
+trimmed = 0
 for cell in layout.each_cell():
     if not empty_allowed.match(cell.name):
         continue
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.layer in metals and info.datatype == 0:
+        if info.layer not in metals:
+            continue
+        if info.datatype == 0:
             cell.shapes(index).clear()
+            continue
+        for shape in list(cell.shapes(index).each()):
+            box = shape.bbox()
+            if shape.is_box() and box.width() > rail_length and box.height() < rail_length:
+                shape.box = db.Box(box.left + rail_trim, box.bottom, box.right - rail_trim, box.top)
+                trimmed += 1
+print(f"gds: {trimmed} SRAM supply rail shapes trimmed")
 
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, first {sorted(missing)[:5]}")
