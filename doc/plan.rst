@@ -544,6 +544,11 @@ The static drop is limited to 2.5% per rail at the workload's power, with
 2.5 mW for each active 256x64 macro and 4 mW for each 256x128 macro. The
 block is the only level, so the whole budget is its own.
 
+The SRAMs have no layout, so the merged GDS draws each one from its LEF pins.
+The LEF's M4 supply rails end 24 nm from the macro's own signal pins, below
+the 40 nm spacing of M4, so the GDS draws each rail 16 nm shorter at both
+ends. The grid's M4 to M5 vias on those rails lie microns from the ends.
+
 10 Cell list and threshold voltages
 ===================================
 
