@@ -490,17 +490,56 @@ the scan ports either side of them. On the north edge, ``net_in_*`` with
 particle buffers, and ``net_out_*`` between 174.92 and 210.68 um, east of
 them. Pins are on M5 and M7.
 
+The data pins ``fft_rx_data``, ``fft_rx_last``, ``net_in_data`` and
+``net_in_config`` can toggle while their valid is low. The register that
+takes each of them is therefore moved to 3 um inside the die beside its pin
+after global placement, so only its output wire, which changes with valid
+data, crosses the core.
+
 8 Clocks and scan
 =================
 
 The core tree is built from ``clk`` with BUFx4, BUFx8 and BUFx12f buffers,
 its wires estimated on M5. The macros' clock pins are taken off the tree while
-it is built. Each macro then gets a BUFx12f tap hung on the tree net whose
-arrival is nearest the register mean minus 50 ps, so the macros are clocked
-about 50 ps early. This eases the macros' 50 ps hold and gives the read path
-the same margin. At FF the lead shrinks, and hold into the macros is checked
+it is built. Each macro then gets a BUFx12f tap hung on a net of the tree that
+clocked it before, below its unit gate or on the ungated part, whose arrival
+is nearest the register mean minus 50 ps, so the macros are clocked about
+50 ps early. This eases the macros' 50 ps hold and gives the read path the
+same margin. At FF the lead shrinks, and hold into the macros is checked
 there at every stage. ``net_clk`` has a small tree of its own near the north
 edge.
+
+Each large unit takes ``clk`` through a unit gate, and the register gates of
+the unit hang below it. A unit gate is open during ``core_reset`` and while
+its unit has work offered or in flight, so an idle block clocks only the
+sequencer, the core side of ``net_rx``, the reset registers, the FFT pin
+registers, the influence table write registers and the particle buffer macros.
+The grid bank and influence table macros are clocked through their unit's
+gates. Every enable is an OR of register outputs and of strobes decoded from
+registers, because the tree builder puts the unit gates part of the way down
+the tree, 150 to 300 ps ahead of the registers. Each unit asserts at every
+``clk`` edge that no input strobe or result arrives while its gate is closed.
+The unit gates are listed below.
+
+.. table:: Unit clock gates
+
+   ==============================  ===================================  ==============================================
+   Gate                            Clocks                               Open while
+   ==============================  ===================================  ==============================================
+   ``u_spline/u_unit_gate``        the spline unit                      ``particle_valid``, or a particle in the unit
+   ``u_grid_array/u_unit_gate``    job, clear and stream registers      ``job_valid``, a job running or in its
+                                                                        stages, ``acc_valid``, the clear, a stream
+                                                                        request or its read, or one cycle after a
+                                                                        stream write or the last clear write
+   ``u_grid_array/g_grid[g].``     lanes, bank unit and macros of       as ``u_grid_array/u_unit_gate``
+   ``u_grid_gate``                 grid g
+   ``u_kspace/u_unit_gate``        the k-space pipeline and the         ``pass_start``, ``in_valid``, a beat in the
+                                   influence macros                     pipeline, or a pending table write
+   ``u_fft_link/u_unit_gate``      credits, sequencing, receive         a transform, a beat or credit in the pin
+                                   buffer and output ports              registers, receive credits owed, or
+                                                                        ``fft_rx_credit`` or ``fft_tx_valid`` high
+   ``u_force_sum/u_unit_gate``     the force unit                       ``acc_valid``, or a step in flight
+   ==============================  ===================================  ==============================================
 
 Every flip-flop is swapped for its scan twin (SDFH) after the floorplan. The
 twin has only QN, so each flop of a chain inverts. After a first placement the

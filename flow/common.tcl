@@ -91,6 +91,39 @@ proc keep_hand_built {} {
       set_dont_touch $name
     }
   }
+
+  # Every port needs a buffer, and repair would remove the one between a
+  # pin and the register beside it, which timing does not need
+  foreach bterm [[block] getBTerms] {
+    if {![pin_register_port [$bterm getName]]} continue
+    set loads [net_loads [$bterm getNet]]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set_dont_touch [$inst getName]
+    }
+  }
+}
+
+# Input pins on a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Data pins whose register is placed beside them
+proc pin_register_port {name} {
+  foreach pattern $::place(pin_registers) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc dbu {} {

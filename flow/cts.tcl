@@ -15,10 +15,33 @@ keep_hand_built
 
 # The tree builder would put the macros on a tree of their own, early and
 # spread out, so their clock pins are taken off and joined to the register
-# tree by hand once it stands.
+# tree by hand once it stands. Each macro keeps the source of its clock,
+# the port or a clock gate, so that a gated macro is tapped below its gate.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "no driver on clock net [$net getName]"
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list port [$driver getName]]
+    }
+    set inst [$driver getInst]
+    set gate_output [$inst findITerm GCLK]
+    if {$gate_output ne "NULL" && $gate_output ne ""} {
+      return [list gate [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock source found for net [$net getName]"
+}
+
 set macros [macro_instances]
+array set macro_source {}
 foreach inst $macros {
-  [$inst findITerm $cts(macro_pin)] disconnect
+  set pin [$inst findITerm $cts(macro_pin)]
+  set macro_source([$inst getName]) [clock_source [$pin getNet]]
+  $pin disconnect
 }
 
 # ============================================================================
@@ -42,10 +65,17 @@ proc arrival {pin_name} {
   return $value
 }
 
-# Ungated nets of one clock's tree, found from its port through buffers
-proc tree_nets {port} {
+# Nets of the tree below a port or a clock gate, found through buffers
+# and not through further gates
+proc tree_nets {source} {
+  lassign $source kind name
+  if {$kind eq "port"} {
+    set start [[[block] findBTerm $name] getNet]
+  } else {
+    set start [[[[block] findInst $name] findITerm GCLK] getNet]
+  }
   set found {}
-  set queue [list [[[block] findBTerm $port] getNet]]
+  set queue [list $start]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -78,19 +108,25 @@ proc mean_register_arrival {clock} {
 
 set register_mean [mean_register_arrival $scan(core_clock)]
 set target [expr {$register_mean - $cts(macro_lead)}]
-set taps [tree_nets $scan(core_clock)]
-if {[llength $taps] == 0} {
-  error "no clock buffers found under $scan(core_clock)"
+array set taps_of {}
+foreach inst $macros {
+  set source $macro_source([$inst getName])
+  set key [join $source :]
+  if {[info exists taps_of($key)]} continue
+  set taps_of($key) [tree_nets $source]
+  if {[llength $taps_of($key)] == 0} {
+    error "no clock buffers found under [join $source]"
+  }
 }
 
 # Of the tree nets whose drivers lie nearest a tap at this location, the
 # one whose driver's arrival comes nearest the wanted one. Far nets are
 # left out, because their wire would load an upper level of the tree and
 # move every register under it.
-proc best_tap {location wanted} {
+proc best_tap {taps location wanted} {
   lassign $location pin_x pin_y
   set near {}
-  foreach tap $::taps {
+  foreach tap $taps {
     lassign $tap driver net_name
     lassign [center_of [[block] findInst $driver]] x y
     lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver $net_name]
@@ -133,8 +169,9 @@ foreach inst $macros {
   $pin connect $net
   $buffer setLocation [to_dbu [lindex $location 0]] [to_dbu [lindex $location 1]]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [best_tap $location [expr {$target - $cts(tap_delay)}]]
-  lappend tap_cells [list $inst $buffer $location]
+  set taps $taps_of([join $macro_source([$inst getName]) :])
+  [$buffer findITerm A] connect [best_tap $taps $location [expr {$target - $cts(tap_delay)}]]
+  lappend tap_cells [list $inst $buffer $location $taps]
   incr index
 }
 connect_supplies
@@ -148,7 +185,7 @@ array set best_miss {}
 for {set round 0} {$round <= $cts(tap_rounds)} {incr round} {
   set moved 0
   foreach entry $tap_cells {
-    lassign $entry inst buffer location
+    lassign $entry inst buffer location taps
     set macro_pin [plain_name $inst]/$cts(macro_pin)
     set source [tap_source $buffer]
     set reach [arrival $macro_pin]
@@ -162,7 +199,7 @@ for {set round 0} {$round <= $cts(tap_rounds)} {incr round} {
     set own [expr {$reach - [arrival [driver_pin $source]]}]
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [best_tap $location [expr {$target - $own}]]
+    $input connect [best_tap $taps $location [expr {$target - $own}]]
     incr moved
   }
   if {$moved == 0} break
@@ -181,11 +218,13 @@ estimate_parasitics -placement
 
 set record [open [report_file cts.macros] w]
 puts $record [format "register mean arrival %.1f ps, macro target %.1f ps" $register_mean $target]
-puts $record [format "%-60s %10s %10s" pin "arrival" "lead"]
+puts $record [format "%-60s %10s %10s  %s" pin "arrival" "lead" "source"]
 foreach entry $tap_cells {
-  set pin [plain_name [lindex $entry 0]]/$cts(macro_pin)
+  set inst [lindex $entry 0]
+  set pin [plain_name $inst]/$cts(macro_pin)
   set reach [arrival $pin]
-  puts $record [format "%-60s %10.1f %10.1f" $pin $reach [expr {$register_mean - $reach}]]
+  puts $record [format "%-60s %10.1f %10.1f  %s" $pin $reach [expr {$register_mean - $reach}] \
+    [lindex $macro_source([$inst getName]) 1]]
 }
 close $record
 

@@ -16,11 +16,70 @@ keep_hand_built
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
 
 # ============================================================================
+# Pin registers
+# ============================================================================
+
+# Data pins toggle while their valid is low, so a register that takes such
+# a pin alone is moved beside it. Its wire from the pin then stays short,
+# and only its output wire, which changes with valid data, crosses the core.
+proc inward {x y distance} {
+  set die [[block] getDieArea]
+  set left [expr {$x - [um [$die xMin]]}]
+  set right [expr {[um [$die xMax]] - $x}]
+  set bottom [expr {$y - [um [$die yMin]]}]
+  set top [expr {[um [$die yMax]] - $y}]
+  set nearest [lindex [lsort -real [list $left $right $bottom $top]] 0]
+  if {$nearest == $bottom} {
+    return [list $x [expr {$y + $distance}]]
+  } elseif {$nearest == $top} {
+    return [list $x [expr {$y - $distance}]]
+  } elseif {$nearest == $left} {
+    return [list [expr {$x + $distance}] $y]
+  }
+  return [list [expr {$x - $distance}] $y]
+}
+
+set moved 0
+foreach bterm [[block] getBTerms] {
+  if {![pin_register_port [$bterm getName]]} continue
+
+  # The register, with any buffers or inverter pairs that timing-driven
+  # placement put before it
+  set chain {}
+  set register ""
+  set net [$bterm getNet]
+  while 1 {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    lappend chain $inst
+    if {[string match SDF* $master]} {
+      set register $inst
+      break
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {$register eq ""} continue
+
+  set box [$bterm getBBox]
+  lassign [inward [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                  [um [expr {([$box yMin] + [$box yMax]) / 2}]] $place(pin_inset)] x y
+  foreach inst $chain {
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+  }
+  incr moved
+}
+puts "pin registers moved beside their pins: $moved"
+
+# ============================================================================
 # Repair and legal placement
 # ============================================================================
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $place(port_buffer)
+keep_hand_built
 repair_design
 repair_timing -setup
 detailed_placement

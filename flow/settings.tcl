@@ -144,6 +144,10 @@ set place(max_utilization)  0.62      ;# cells, taps and macros, placed
 set place(port_buffer)      BUFx2_ASAP7_75t_R
 set place(seed)             1
 
+# Input data pins whose register is moved beside the pin
+set place(pin_registers)    {fft_rx_data* fft_rx_last net_in_data* net_in_config}
+set place(pin_inset)        3.0       ;# um from the pin into the core
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -52,10 +52,35 @@ module fft_link
   phase_t phase;
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+
+  // Open during a transform and while a beat or credit is in the pin
+  // registers, which stay on clk so that no port path reaches the gate.
+  // The output flops that take rst_n are clear whenever the gate is closed,
+  // so the pin reset needs no clock.
+  logic       unit_enable;
+  logic       unit_clk;
+  logic       rx_pin_valid;
+  logic       tx_credit_pin;
+  logic [3:0] credits_owed;
+  logic       issue_done;
+
+  assign unit_enable = core_reset | transform_start | transform_busy | issue_done
+                     | rx_pin_valid | tx_credit_pin | (credits_owed != 4'd0)
+                     | fft_rx_credit | fft_tx_valid;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Receive port and receive buffer
   // ==========================================================================
 
-  logic                            rx_pin_valid;
   logic                            rx_pin_last;
   logic                            rx_pin_clk;
   logic [BEAT_W-1:0]               rx_pin_data;
@@ -95,7 +120,7 @@ module fft_link
 
   // The valid flag is registered so that the pointer compare stays off
   // the paths through the beat counters.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       rx_write_pointer <= '0;
       rx_read_pointer  <= '0;
@@ -119,7 +144,7 @@ module fft_link
     logic [BEAT_W-1:0] entry_data;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (rx_buffer_write & (rx_write_pointer[2:0] == 3'(entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -141,7 +166,6 @@ module fft_link
   // Receive credits
   // ==========================================================================
 
-  logic [3:0] credits_owed;
   logic       credit_return;
 
   // Owed credits start at the buffer depth, so the first eight cycles
@@ -149,7 +173,7 @@ module fft_link
   // its credit at once.
   assign credit_return = (credits_owed != 4'd0) | rx_buffer_pop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       credits_owed <= 4'(RX_DEPTH);
     end else if (!rx_buffer_pop && credits_owed != 4'd0) begin
@@ -159,7 +183,7 @@ module fft_link
 
   // The pin reset is used directly, so that no credit leaves after the
   // edge at which rst_n is first seen low.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     fft_rx_credit <= rst_n & ~core_reset & credit_return;
   end
 
@@ -167,7 +191,6 @@ module fft_link
   // Transmit credits
   // ==========================================================================
 
-  logic       tx_credit_pin;
   logic [5:0] tx_credits;
   logic       credit_held;
   logic       credit_take;
@@ -180,7 +203,7 @@ module fft_link
   // passed into the k-space unit, not when it reaches the port.
   assign credit_take = tx_read | ks_in_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       tx_credits  <= '0;
       credit_held <= 1'b0;
@@ -204,7 +227,6 @@ module fft_link
   logic            beat_issue;
   logic            beat_clear;
   logic            last_issue;
-  logic            issue_done;
   logic [3:0]      beats_pending;
   logic            tx_out_valid;
   logic            tx_out_last;
@@ -286,7 +308,7 @@ module fft_link
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       phase         <= PHASE_IDLE;
       beat_digit    <= '0;
@@ -332,13 +354,13 @@ module fft_link
   logic tx_pin_clk;
 
   // Cleared from the pin reset as fft_rx_credit is
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     fft_tx_valid <= rst_n & ~core_reset & tx_out_valid;
     fft_tx_last  <= rst_n & ~core_reset & tx_out_valid & tx_out_last;
   end
 
   clock_gate u_tx_pin_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (tx_out_valid),
     .test_enable (test_enable),
     .gated_clk   (tx_pin_clk)
@@ -359,6 +381,9 @@ module fft_link
     end
     if (tx_out_valid && !core_reset) begin
       beat_was_issued : assert (beats_pending != 4'd0);
+    end
+    if ((rx_pin_valid || tx_credit_pin || transform_start || tx_valid || ks_out_valid) && !core_reset) begin
+      beat_with_clock : assert (unit_enable);
     end
   end
 

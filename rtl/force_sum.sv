@@ -32,13 +32,31 @@ module force_sum #(
   localparam int LAST         = 6 + 2 * MUL_STAGES;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // Open from acc_valid until the record has been written. A discard that
+  // comes while the gate is closed is not kept in dropped, which acc_valid
+  // sets again before it is read.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = core_reset | ~idle;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Step sequence
   // --------------------------------------------------------------------------
   logic [LAST:1] step;
   logic [LAST:0] step_at;
   logic          dropped;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       step <= '0;
     end else begin
@@ -48,7 +66,7 @@ module force_sum #(
 
   assign step_at = {step, acc_valid};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       dropped <= 1'b0;
     end else if (acc_valid) begin
@@ -99,7 +117,7 @@ module force_sum #(
   logic [31:0] charge_scale;
 
   clock_gate u_hold_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (acc_valid),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)
@@ -115,14 +133,14 @@ module force_sum #(
   assign b_load = acc_valid | step[1] | step[QS_READY] | step[QS_READY+1] | step[QS_READY+2];
 
   clock_gate u_a_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (a_load),
     .test_enable (test_enable),
     .gated_clk   (a_clk)
   );
 
   clock_gate u_b_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (b_load),
     .test_enable (test_enable),
     .gated_clk   (b_clk)
@@ -168,7 +186,7 @@ module force_sum #(
     .RESULT_WIDTH (40),
     .STAGES       (MUL_STAGES)
   ) u_multiplier (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
     .stage_valid (stage_valid),
     .a           (a_operand),
@@ -187,7 +205,7 @@ module force_sum #(
   assign record_field = step[ENERGY_READY] ? product[31:0] : -product[31:0];
 
   clock_gate u_record_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (record_load),
     .test_enable (test_enable),
     .gated_clk   (record_clk)
@@ -201,5 +219,6 @@ module force_sum #(
   // Checks
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) acc_valid |-> ~(|step));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) acc_valid | force_valid |-> unit_enable);
 
 endmodule

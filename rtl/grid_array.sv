@@ -48,14 +48,38 @@ module grid_array #(
   localparam int LOAD_CHARGE_GATHER = ROW_CYCLES + 11;
 
   // --------------------------------------------------------------------------
+  // Unit clocks
+  // --------------------------------------------------------------------------
+  // The shared registers and each grid's lanes, bank unit and macros have a
+  // gate of their own, all open from an offered job or stream request until
+  // its last access and result. A stream write or the last clear write
+  // reaches its macro one cycle after the request, which write_tail covers.
+  logic              unit_enable;
+  logic              unit_clk;
+  logic              running;
+  logic [STAGES-1:1] valid_q;
+  logic              clear_active;
+  logic              write_tail;
+  logic [3:1]        tx_valid_pipe;
+
+  assign unit_enable = core_reset | job_valid | running | (|valid_q) | acc_valid
+                     | clear_start | clear_active | write_tail | rx_write
+                     | tx_read | (|tx_valid_pipe);
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Job start
   // --------------------------------------------------------------------------
-  logic                          running;
   logic [STEP_W-1:0]             step;
   logic                          last_step;
   logic                          draining;
   logic                          phase_end;
-  logic [STAGES-1:1]             valid_q;
   logic [STAGES-1:1][STEP_W-1:0] step_q;
   logic [STAGES-1:0]             stage_valid;
   logic [STAGES-1:0][STEP_W-1:0] stage_step;
@@ -70,7 +94,7 @@ module grid_array #(
   assign draining = |valid_q[4:1];
   assign job_take = job_valid & start_allowed & (running ? last_step : (~draining | phase_end));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       running <= 1'b0;
       step    <= '0;
@@ -89,7 +113,7 @@ module grid_array #(
   logic stage_clk;
 
   clock_gate u_stage_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (core_reset | running | (|valid_q)),
     .test_enable (test_enable),
     .gated_clk   (stage_clk)
@@ -116,7 +140,7 @@ module grid_array #(
   logic [1:0][2:0][3:0][17:0]    held_weight;
   logic                          held_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset)
       job_mode <= 1'b0;
     else if (job_take)
@@ -124,7 +148,7 @@ module grid_array #(
   end
 
   clock_gate u_held_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (job_take),
     .test_enable (test_enable),
     .gated_clk   (held_clk)
@@ -146,7 +170,7 @@ module grid_array #(
   assign point_load = stage_valid[0] & (step == STEP_W'(job_mode ? LOAD_POINT_GATHER : LOAD_POINT_SPREAD));
 
   clock_gate u_point_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (point_load),
     .test_enable (test_enable),
     .gated_clk   (point_clk)
@@ -168,7 +192,7 @@ module grid_array #(
   assign gather_load = job_mode & stage_valid[0] & (step == STEP_W'(LOAD_ROW_GATHER));
 
   clock_gate u_gather_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (gather_load),
     .test_enable (test_enable),
     .gated_clk   (gather_clk)
@@ -189,7 +213,7 @@ module grid_array #(
   assign lane_charge_load = ~job_mode & stage_valid[0] & (step == STEP_W'(LOAD_CHARGE_SPREAD));
 
   clock_gate u_charge_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (charge_load),
     .test_enable (test_enable),
     .gated_clk   (charge_clk)
@@ -204,7 +228,7 @@ module grid_array #(
   // --------------------------------------------------------------------------
   // With gather jobs back to back the accumulators are final only in the
   // cycle of acc_valid, so they must be taken in that cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset)
       acc_valid <= 1'b0;
     else
@@ -217,10 +241,9 @@ module grid_array #(
   // --------------------------------------------------------------------------
   // Clear
   // --------------------------------------------------------------------------
-  logic       clear_active;
   logic [7:0] clear_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset)
       clear_active <= 1'b0;
     else if (clear_start)
@@ -229,7 +252,7 @@ module grid_array #(
       clear_active <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (clear_start)
       clear_word <= 8'd0;
     else if (clear_active)
@@ -238,23 +261,29 @@ module grid_array #(
 
   assign clear_busy = clear_active;
 
+  always_ff @(posedge unit_clk) begin
+    if (core_reset)
+      write_tail <= 1'b0;
+    else
+      write_tail <= clear_active | rx_write;
+  end
+
   // --------------------------------------------------------------------------
   // Streams
   // --------------------------------------------------------------------------
   // Send data leaves from the read registers beside the macros, three cycles
   // after tx_read.
-  logic [3:1] tx_valid_pipe;
   logic [3:1] tx_grid_pipe;
   logic [3:1] tx_half_pipe;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset)
       tx_valid_pipe <= '0;
     else
       tx_valid_pipe <= {tx_valid_pipe[2:1], tx_read};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     tx_grid_pipe <= {tx_grid_pipe[2:1], tx_beat[9]};
     tx_half_pipe <= {tx_half_pipe[2:1], tx_beat[1]};
   end
@@ -267,6 +296,15 @@ module grid_array #(
   logic [1:0][255:0] bank_tx_data;
 
   for (genvar g = 0; g < 2; g++) begin : g_grid
+    logic grid_clk;
+
+    clock_gate u_grid_gate (
+      .clk         (clk),
+      .enable      (unit_enable),
+      .test_enable (test_enable),
+      .gated_clk   (grid_clk)
+    );
+
     logic [LANES_PER_GRID-1:0]       request_valid;
     logic [LANES_PER_GRID-1:0]       request_write;
     logic [LANES_PER_GRID-1:0][3:0]  request_x;
@@ -291,7 +329,7 @@ module grid_array #(
         .LANES_PER_GRID (LANES_PER_GRID),
         .LANE           (l)
       ) u_lane (
-        .clk           (clk),
+        .clk           (grid_clk),
         .core_reset    (core_reset),
         .test_enable   (test_enable),
         .gather        (job_mode),
@@ -328,7 +366,7 @@ module grid_array #(
     grid_bank #(
       .LANES_PER_GRID (LANES_PER_GRID)
     ) u_bank (
-      .clk           (clk),
+      .clk           (grid_clk),
       .core_reset    (core_reset),
       .test_enable   (test_enable),
       .request_valid (request_valid),
@@ -371,5 +409,15 @@ module grid_array #(
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) rx_write |-> ~busy & ~clear_busy);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) job_take |-> ~stream_active & ~clear_start);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) job_take & busy |-> job_gather == job_mode);
+
+  // No request, access or result while the gates are closed
+  logic lane_request;
+
+  assign lane_request = |{g_grid[1].request_valid, g_grid[0].request_valid};
+
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+                   job_take | busy | lane_request | acc_valid | clear_start | clear_busy
+                   | tx_read | tx_valid | rx_write |-> unit_enable);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) clear_active | rx_write |=> unit_enable);
 
 endmodule

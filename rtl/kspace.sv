@@ -25,15 +25,35 @@ module kspace #(
   localparam int READ_STAGE = MUL_STAGES - 1;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // Open from pass_start or the first beat until the last beat has left,
+  // and while a table write is pending for the macros. The table write
+  // registers stay on clk, because table_write comes from a long decode in
+  // the sequencer.
+  logic             unit_enable;
+  logic             unit_clk;
+  logic [LATENCY:1] valid_pipe;
+  logic             write_pending;
+
+  assign unit_enable = core_reset | write_pending | pass_start | in_valid | (|valid_pipe);
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Point counter and stage valids
   // --------------------------------------------------------------------------
   logic [11:0]               point_count;
-  logic [LATENCY:1]          valid_pipe;
   logic [MUL_STAGES:1][11:0] point_pipe;
   logic [LATENCY:0]          valid_at;
   logic [MUL_STAGES:0][11:0] point_at;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset || pass_start) begin
       point_count <= '0;
     end else if (in_valid) begin
@@ -41,7 +61,7 @@ module kspace #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       valid_pipe <= '0;
     end else begin
@@ -49,7 +69,7 @@ module kspace #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     point_pipe <= point_at[MUL_STAGES-1:0];
   end
 
@@ -65,7 +85,7 @@ module kspace #(
 
   for (genvar stage = 0; stage <= MUL_STAGES; stage++) begin : g_gate
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (valid_at[stage]),
       .test_enable (test_enable),
       .gated_clk   (stage_clk[stage])
@@ -165,7 +185,7 @@ module kspace #(
     .RESULT_WIDTH (32),
     .STAGES       (MUL_STAGES)
   ) u_phase_real (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
     .stage_valid (valid_at[MUL_STAGES:1]),
     .a           ({b_imag, b_real}),
@@ -182,7 +202,7 @@ module kspace #(
     .RESULT_WIDTH (32),
     .STAGES       (MUL_STAGES)
   ) u_phase_imag (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
     .stage_valid (valid_at[MUL_STAGES:1]),
     .a           ({b_real, b_imag}),
@@ -216,7 +236,6 @@ module kspace #(
   // the macro pins.
   logic [63:0]  staging;
   logic         staging_clk;
-  logic         write_pending;
   logic [9:0]   write_word;
   logic [63:0]  write_upper;
   logic         write_clk;
@@ -276,7 +295,7 @@ module kspace #(
     assign macro_address = write_pending ? write_word[7:0] : read_word[7:0];
 
     wide_ram u_ram (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (macro_write | macro_read),
       .write      (macro_write),
       .address    (macro_address),
@@ -308,7 +327,7 @@ module kspace #(
       .RESULT_WIDTH (32),
       .STAGES       (MUL_STAGES)
     ) u_scale (
-      .clk         (clk),
+      .clk         (unit_clk),
       .test_enable (test_enable),
       .stage_valid (valid_at[2*MUL_STAGES:MUL_STAGES+1]),
       .a           (scaled_in[part]),
@@ -322,5 +341,6 @@ module kspace #(
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(pass_start && in_valid));
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(write_pending && read_valid));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) in_valid | pass_start | out_valid | write_pending |-> unit_enable);
 
 endmodule

@@ -40,6 +40,23 @@ module spline #(
   localparam int WEIGHT_END = 7 + SMALL_MUL_STAGES;
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+
+  // Open while a particle is offered or one is anywhere inside the unit
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = core_reset | particle_valid | ~idle;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Coordinate stage
   // ==========================================================================
 
@@ -58,7 +75,7 @@ module spline #(
   assign particle_ready  = accept;
   assign coordinate_at   = {coordinate_step, accept};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       coordinate_step <= '0;
     end else begin
@@ -66,7 +83,7 @@ module spline #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       buffer_full <= 1'b0;
     end else if (coordinate_step[COORDINATE_END]) begin
@@ -86,7 +103,7 @@ module spline #(
   logic        gather_hold;
 
   clock_gate u_hold_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)
@@ -115,14 +132,14 @@ module spline #(
   assign latest_fraction = mesh[2][15:0];
 
   clock_gate u_a_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept | coordinate_at[1] | coordinate_at[2] | t_load),
     .test_enable (test_enable),
     .gated_clk   (a_clk)
   );
 
   clock_gate u_b_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept | t_load),
     .test_enable (test_enable),
     .gated_clk   (b_clk)
@@ -167,7 +184,7 @@ module spline #(
     .RESULT_WIDTH (29),
     .STAGES       (MUL_STAGES)
   ) u_wide (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
     .stage_valid (wide_valid),
     .a           (wide_a),
@@ -183,14 +200,14 @@ module spline #(
   logic [2:0][15:0] square;
 
   clock_gate u_mesh_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (coordinate_at[U_READY] | coordinate_at[U_READY+1] | coordinate_at[U_READY+2]),
     .test_enable (test_enable),
     .gated_clk   (mesh_clk)
   );
 
   clock_gate u_square_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (coordinate_at[T2_READY] | coordinate_at[T2_READY+1] | coordinate_at[T2_READY+2]),
     .test_enable (test_enable),
     .gated_clk   (square_clk)
@@ -219,7 +236,7 @@ module spline #(
   assign start       = buffer_full & ~weight_busy & (~job_valid | job_take);
   assign weight_at   = {weight_step, start};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       weight_step <= '0;
     end else begin
@@ -227,7 +244,7 @@ module spline #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       job_valid <= 1'b0;
     end else if (weight_step[WEIGHT_END]) begin
@@ -247,7 +264,7 @@ module spline #(
   logic [2:0][15:0] fraction_square;
 
   clock_gate u_start_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (start),
     .test_enable (test_enable),
     .gated_clk   (start_clk)
@@ -311,7 +328,7 @@ module spline #(
   logic [16:0] prepared_s2;
 
   clock_gate u_prepare_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (prepare),
     .test_enable (test_enable),
     .gated_clk   (prepare_clk)
@@ -342,7 +359,7 @@ module spline #(
   assign deriv_set[3] = {3'd0, t2_value[15:1]};
 
   clock_gate u_deriv_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (weight_at[1] | weight_at[3] | weight_at[5]),
     .test_enable (test_enable),
     .gated_clk   (deriv_clk)
@@ -372,7 +389,7 @@ module spline #(
     .RESULT_WIDTH (16),
     .STAGES       (SMALL_MUL_STAGES)
   ) u_cube_t (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
     .stage_valid (small_valid),
     .a           ({1'b0, prepared_t2}),
@@ -387,7 +404,7 @@ module spline #(
     .RESULT_WIDTH (17),
     .STAGES       (SMALL_MUL_STAGES)
   ) u_cube_s (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
     .stage_valid (small_valid),
     .a           ({1'b0, prepared_s2}),
@@ -407,7 +424,7 @@ module spline #(
     logic [31:0] stored;
 
     clock_gate u_delay_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (small_valid[stage-1]),
       .test_enable (test_enable),
       .gated_clk   (delay_clk)
@@ -455,7 +472,7 @@ module spline #(
   logic [5:0][71:0] weight_shift;
 
   clock_gate u_weight_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (|weight_at[WEIGHT_END:FINISH]),
     .test_enable (test_enable),
     .gated_clk   (weight_clk)
@@ -475,5 +492,6 @@ module spline #(
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) job_take |-> job_valid);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) job_valid |-> ~weight_busy);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) particle_valid | job_take |-> unit_enable);
 
 endmodule
