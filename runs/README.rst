@@ -24,6 +24,8 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off
    007   1e32856     whole          +25.9      0         +10.8    -         348    14,700      -
                      sign-off
+   008   8271298     whole          +35.6      0         +11.6    -         0      14,649      107,430
+                     sign-off
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -44,3 +46,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 005_routed_equivalence.rst: the first routed design and the scan chain end that broke equivalence
 * 006_signoff.rst: the whole sign-off of the routed design and the own checks
 * 007_whole_signoff.rst: the first whole sign-off run to its end, and runs/signoff.csv
+* 008_fixes_signoff.rst: reset, clock gating, grid and GDS fixes, and the port skew they left

@@ -1,21 +1,21 @@
 name,figure,value
 pme,bench_gather_cycles_per_particle,32
-pme,bench_idle_end_ns,49475.5
-pme,bench_idle_start_ns,47275.5
+pme,bench_idle_end_ns,49478.3
+pme,bench_idle_start_ns,47278.3
 pme,bench_kspace_cycles_per_point,1
-pme,bench_load_end_ns,47115.3
-pme,bench_load_start_ns,2596.55
+pme,bench_load_end_ns,47117.8
+pme,bench_load_start_ns,2599.05
 pme,bench_spread_cycles_per_particle,32
-pme,cell_area_um2,14700.3
+pme,cell_area_um2,14648.5
 pme,core_area_um2,60529.2
 pme,die_area_um2,60529.2
-pme,excepted_endpoints,34154
+pme,excepted_endpoints,34168
 pme,exceptions,5
-pme,hold_slack_ns,0.010792
+pme,hold_slack_ns,0.011569
 pme,max_delays_ns,10.9375
 pme,period_ns,0.9375
-pme,power_mw,151.811
-pme,setup_slack_ns,0.025911
-pme,synth_cells,107880
-pme,timed_endpoints,86961
-pme,wire_length_um,1.05711e+06
+pme,power_mw,134.781
+pme,setup_slack_ns,0.035552
+pme,synth_cells,107430
+pme,timed_endpoints,86982
+pme,wire_length_um,1.0954e+06
