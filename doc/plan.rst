@@ -549,7 +549,11 @@ of its slab and down the east half, so it starts and ends near the south edge.
 A synchronizer's first stage is always followed in its chain by its own second
 stage, so no chain ends on a first stage. After the clock tree the chains are
 reordered leaf by leaf of the tree, which cut the hold buffers at the tree
-from 5,083 to about 540. ``scan_en`` drives a tree of 779 buffers in five
+from 5,083 to about 540. The first and last flops of a chain are port
+registers, whose skew is held to 5% of the period, so the two leaves of each
+chain whose arrival lies nearest the register mean open and close it. The
+unit gate of grid A puts its registers 30 to 50 ps after those of grid B,
+which left chain 0's ends 54 ps from the mean before this rule. ``scan_en`` drives a tree of 779 buffers in five
 levels, and every clock gate takes it on its test enable.
 
 9 Power grid

@@ -241,6 +241,31 @@ proc clock_leaf {flop} {
   return [expr {[string match *dbITerm* $driver] ? [[$driver getInst] getName] : "port"}]
 }
 
+# The first and last flops of a chain are port registers, whose skew is
+# judged against the mean arrival. A gated unit can put a whole corner of
+# the die 70 ps late, so the two leaves of the chain nearest the mean open
+# and close it, wherever they lie.
+proc ends_near_mean {leaves by_leaf mean} {
+  if {[llength $leaves] < 3} {
+    return $leaves
+  }
+  set offsets {}
+  foreach leaf $leaves {
+    set flop [lindex [lindex [dict get $by_leaf $leaf] 0] 0 2]
+    lappend offsets [list $leaf [expr {abs([arrival $flop/CLK] - $mean)}]]
+  }
+  lassign [lsort -real -index 1 $offsets] best next
+  set head [lindex $best 0]
+  set tail [lindex $next 0]
+  set middle {}
+  foreach leaf $leaves {
+    if {$leaf ne $head && $leaf ne $tail} {
+      lappend middle $leaf
+    }
+  }
+  return [list $head {*}$middle $tail]
+}
+
 # Moves a scan output from the old last flop of its chain to the new one,
 # at the first cell behind the old flop, or at the port itself where
 # repair left no buffer there
@@ -292,6 +317,10 @@ foreach row $rows {
   dict lappend chains [lindex $row 0] $row
 }
 
+foreach clock [list $scan(core_clock) $scan(net_clock)] {
+  set chain_mean($clock) [mean_register_arrival $clock]
+}
+
 set record [open $layout_dir/pme_chains_cts.tsv.tmp w]
 puts $record $header
 set orphans {}
@@ -315,6 +344,9 @@ dict for {index members} $chains {
     }
     dict lappend by_leaf $leaf $unit
   }
+
+  set clock [expr {$index == $scan(net_chain) ? $scan(net_clock) : $scan(core_clock)}]
+  set leaves [ends_near_mean $leaves $by_leaf $chain_mean($clock)]
 
   set previous [port_net $scan(in)\[$index\]]
   set position 0
