@@ -26,6 +26,8 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off
    008   8271298     whole          +35.6      0         +11.6    -         0      14,649      107,430
                      sign-off
+   009   a6b71f6     whole          +24.8      0         +10.9    -         0      14,602      107,430
+                     sign-off, PASS
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -47,3 +49,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 006_signoff.rst: the whole sign-off of the routed design and the own checks
 * 007_whole_signoff.rst: the first whole sign-off run to its end, and runs/signoff.csv
 * 008_fixes_signoff.rst: reset, clock gating, grid and GDS fixes, and the port skew they left
+* 009_signoff.rst: chain ends near the register mean, and the whole sign-off that passed
