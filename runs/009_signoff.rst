@@ -8,9 +8,12 @@ Run 009: Whole sign-off, chain ends
 The chains of commit a6b71f6 open and close on the clock leaves nearest the
 register mean (run 008, section 3). The design was laid out again and signed
 off whole (``signoff run signoff/pme.toml -j 4 --record``) on that layout,
-and the own scripts were run on it (``make own-checks``). The
-verdict was SIGNOFF PASS, with 28 checks passed and none failed or open.
-The checks and their figures are listed below.
+and the own scripts were run on it (``make own-checks``). The layout was
+built by ``make layout`` in a build folder that already held the library and
+synthesis results of the same inputs, so ``make signoff`` from an empty
+build folder was not run in this pass. The verdict was SIGNOFF PASS, with
+28 checks passed and none failed or open. The checks and their figures are
+listed below.
 
 .. table:: Checks of run 009
 
