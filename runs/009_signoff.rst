@@ -98,3 +98,25 @@ The cell count (107,430 synthesized against the stated ceiling of 100,000)
 and the four-lane option stay in signoff/pending. The two surviving control
 mutants of the network link, which run 008 describes, stay listed as a
 weakness of the testbench.
+
+5 Known weaknesses
+==================
+
+The points below were found while the fixes of runs 008 and 009 were made.
+None fails a check, and none was changed.
+
+* The tree builder places the unit gates part of the way down the tree and
+  pads the path above them with buffers. The number of ungated buffers moved
+  from 81 to 117 between two layouts of the same RTL, which moved the idle
+  figure between 9.6% and 11.0%.
+* Macros below a unit gate miss the planned 50 ps early clock. Their leads
+  ranged from 10.5 to 81 ps on one layout, and were once -7 ps on an earlier
+  one. Hold into the macros passed at FF on every layout signed off.
+* The M5 straps of the macro grid end 23 nm past the die edge (21 shapes).
+  Neither the router nor the sign-off checks flag them.
+* At power-up both resets must fall within 2 clk cycles of each other, as
+  the interface specification states. From an all-X start, a skew of up to
+  3 ns passed and some runs failed from 3.5 ns.
+* The six-cycle window in which the network side ignores the acknowledge is
+  derived from the synchronizer depths at the present clock periods. A much
+  slower ``clk`` would need it derived again.
