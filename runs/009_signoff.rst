@@ -10,8 +10,12 @@ register mean (run 008, section 3). The design was laid out again and signed
 off whole (``signoff run signoff/pme.toml -j 4 --record``) on that layout,
 and the own scripts were run on it (``make own-checks``). The layout was
 built by ``make layout`` in a build folder that already held the library and
-synthesis results of the same inputs, so ``make signoff`` from an empty
-build folder was not run in this pass. The verdict was SIGNOFF PASS, with
+synthesis results of the same inputs. A clean clone of commit a8ff381, built
+by ``make layout`` from an empty build folder in 6 minutes 46 seconds, gave
+the same synthesized netlist, final DEF and final netlist byte for byte
+(sha256 c8d868a9, 676374e0 and 156f7ebe), so the run judged the files that
+``make signoff`` builds from a clean checkout. ``make signoff`` itself was not
+run from the clean clone. The verdict was SIGNOFF PASS, with
 28 checks passed and none failed or open. The checks and their figures are
 listed below.
 
