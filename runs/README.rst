@@ -28,6 +28,8 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off
    009   a6b71f6     whole          +24.8      0         +10.9    -         0      14,602      107,430
                      sign-off, PASS
+   010   a8ff381     synthesis      -         -         -        -         -      -           107,076 /
+                     (2 settings)                                                              107,149
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -50,3 +52,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 007_whole_signoff.rst: the first whole sign-off run to its end, and runs/signoff.csv
 * 008_fixes_signoff.rst: reset, clock gating, grid and GDS fixes, and the port skew they left
 * 009_signoff.rst: chain ends near the register mean, and the whole sign-off that passed
+* 010_cell_count.rst: synthesis settings tried against the cell ceiling
