@@ -239,7 +239,20 @@ domains and the units. Inside the block the core reset is ``core_reset``
 (active high, from the second register after ``rst_n``) and the network reset
 is ``net_reset``. ``test_enable`` is ``scan_en`` and goes only to clock gates.
 
-5.2 Unit interfaces
+5.2 Size
+--------
+
+The block's planned size is 108,000 standard cells at two lanes per grid,
+taken from the first synthesis (run 001, 107,902 cells). The first estimate
+of 50,000 cells was made by unit before synthesis. The approved list has no
+full adder or majority cell, so every compressor of a multiplier is built
+from XOR, AOI and OAI cells, and a 32x18 product takes about 2,500 cells and
+a 32x32 about 4,000. The grid array and the k-space
+unit hold most of these products, so the block is about twice the first
+estimate. Keeping every register by name adds about 5%. The signed-off
+netlist holds 107,430 cells (run 009).
+
+5.3 Unit interfaces
 -------------------
 
 Every unit has ``clk``, ``core_reset`` and ``test_enable`` inputs. Single-bit

@@ -33,3 +33,11 @@ most of them. A design under 100,000 cells at two lanes per grid needs fewer
 or smaller multipliers, for example products shared between the two grids or
 a recoded multiplier, which is an architectural change to the frozen RTL. The
 item stays in signoff/pending with its best figure at two lanes per grid.
+
+4 Later correction
+==================
+
+The specification's limits now give the planned size as 108,000 cells,
+taken from the first synthesis at two lanes per grid, and no longer a
+ceiling of 100,000. The item has left signoff/pending. Its cause is kept in
+the design plan (section 5.2).

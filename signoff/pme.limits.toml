@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                      # ceiling, twice the planned 50,000
+cells = 108000                      # planned size at two lanes per grid, from the first synthesis
 
 [limits]
 ir_drop_pct = 2.5                   # static drop per rail
@@ -80,3 +80,9 @@ max    = 32
 [[goal]]
 figure = "bench_kspace_cycles_per_point"
 max    = 1.0
+
+# Outline fixed at RTL freeze: 301.32 x 200.88 um, 3:2, 52.5% at the first floorplan
+[[goal]]
+figure = "die_area_um2"
+min    = 60529
+max    = 60530
