@@ -34,7 +34,7 @@ or smaller multipliers, for example products shared between the two grids or
 a recoded multiplier, which is an architectural change to the frozen RTL. The
 item stays in signoff/pending with its best figure at two lanes per grid.
 
-4 Later correction
+3 Later correction
 ==================
 
 The specification's limits now give the planned size as 108,000 cells,
