@@ -7,6 +7,7 @@ import argparse
 import json
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
@@ -36,6 +37,20 @@ if arguments.lanes is not None:
     copy.write_text(changed)
     rtl_files = [str(copy) if name == str(top_file) else name for name in rtl_files]
 
+# Cases written by the model at the lane count asked for. The committed cases
+# are for two lanes, and four lanes round the gather differently.
+case_words = []
+if arguments.lanes is not None:
+    cases = out / "cases"
+    shutil.rmtree(cases, ignore_errors=True)
+    writer = pathlib.Path(design["model"]).parent / "gen_cases.py"
+    command = [sys.executable, str(writer), "--lanes", str(arguments.lanes), "--out", str(cases)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (out / "cases.log").write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
+    if result.returncode != 0:
+        sys.exit(f"bench: the model wrote no cases at {arguments.lanes} lanes (see {out / 'cases.log'})")
+    case_words = [f"+cases={cases}"]
+
 models = []
 for macro in ("fakeram_256x64", "fakeram_256x128", "ICGx1_ASAP7_75t_R"):
     models.append(f"tb/models/{macro}.sv")
@@ -53,7 +68,7 @@ for run in runs:
     name = ",".join(word.lstrip("+") for word in words)
     log = out / (re.sub(r"[^A-Za-z0-9_.,=-]", "_", name) + ".log")
     command = [arguments.sim, "sim", "--timescale", bench.get("timescale", "1ns/1ps"),
-               *sources, "--top", bench["top"], "--seed", "1", *words]
+               *sources, "--top", bench["top"], "--seed", "1", *words, *case_words]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
         output = result.stdout + result.stderr

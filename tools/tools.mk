@@ -79,14 +79,20 @@ $(eval $(call equiv_rule,placed,$(PLACED_NETLIST)))
 # Bench
 # ============================================================================
 
-BENCH_DIR := build/bench_runs
+BENCH_DIR   := build/bench_runs
+BENCH_LANES := 1 4
 
 .PHONY: bench bench-lanes
 
 bench:
 	$(PYTHON) tools/bench_runs.py --sim $(SIM) --out $(BENCH_DIR)
 
-# The top elaborated at the other legal lane counts
+# The top elaborated at the other legal lane counts, each against cases the
+# model writes at that count. Every count runs even when one fails.
 bench-lanes:
-	$(PYTHON) tools/bench_runs.py --sim $(SIM) --lanes 1 --out $(BENCH_DIR)/lanes1
-	$(PYTHON) tools/bench_runs.py --sim $(SIM) --lanes 4 --out $(BENCH_DIR)/lanes4
+	@status=0; \
+	for lanes in $(BENCH_LANES); do \
+	  echo "bench, lanes per grid $$lanes"; \
+	  $(PYTHON) tools/bench_runs.py --sim $(SIM) --lanes $$lanes --out $(BENCH_DIR)/lanes$$lanes || status=1; \
+	done; \
+	exit $$status
