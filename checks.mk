@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# checks.mk : scan, reset, idle power and cell checks of netlists
+# checks.mk : netlist checks and the bench at every lane count
 # ----------------------------------------------------------------------------
 
-# Each check prints one result line and fails on a miss or when it cannot
-# run. The simulator calls are in tools/checks.mk.
+# Each netlist check prints one result line and fails on a miss or when it
+# cannot run. The simulator calls are in tools/checks.mk, and the bench rules
+# in tools/tools.mk.
 
 .PHONY: own-checks check-scan check-scan-cases check-reset-x check-idle-power check-netlists
 
@@ -148,14 +149,15 @@ check-netlists:
 	@$(PYTHON) scripts/netlist_cells.py $(CELL_NETLISTS)
 
 # ============================================================================
-# All four
+# All checks
 # ============================================================================
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
+# The bench runs at two lanes per grid, and bench-lanes at one and four
 own-checks:
 	@status=0; \
-	for check in check-netlists check-scan check-reset-x check-idle-power; do \
+	for check in check-netlists check-scan check-reset-x check-idle-power bench bench-lanes; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status

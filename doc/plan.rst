@@ -131,16 +131,39 @@ factor is exp(-i pi p / 32), which refers grid B's spectrum to grid A's points.
 ----------
 
 Gather uses grid A's footprint, weights w and derivatives d for both grids.
-For each lane and each row (j, k) of its points, over the in-tile points i of
-the row, with phi the potential read from that lane's grid:
+Each lane sums the potentials of its part of a row (j, k), weighted per
+point, and multiplies the two row sums by the row factors. Which points of a
+row fall to one lane depends on the lane count (section 4.2), as listed below.
+
+.. table:: Row sums by lane count
+
+   ======  ============================================  ========================
+   Lanes   Points i of row (j, k) in one lane's sums     Row products per row
+                                                         and accumulator
+   ======  ============================================  ========================
+   1, 2    all four                                      1
+   4       the two whose local x[1] equals L[0]          2
+   ======  ============================================  ========================
+
+For each lane L and each row (j, k) of its points, over the in-tile points i
+of the lane's part of the row, with phi the potential read from that lane's
+grid:
 
 * S0 = wrap32(sum of (phi * wx_i) >>> 16), S1 = wrap32(sum of (phi * dx_i) >>> 16)
-* fe = (wy_j * wz_k) >>> 16, fy = (dy_j * wz_k) >>> 16, fz = (wy_j * dz_k) >>> 16
+* fe = (wy_j * wz_k) >>> 16, fy = (dy_j * wz_k) >>> 16, fz = (wy_j * dz_k) >>> 16,
+  each kept to 18 bits
 * E += (S0 * fe) >>> 16, Gx += (S1 * fe) >>> 16, Gy += (S0 * fy) >>> 16,
   Gz += (S0 * fz) >>> 16, each accumulator wrapping at 32 bits.
 
-A row with no in-tile point adds nothing. Each sum may be kept in carry-save
-form, since a wrapped sum is the same whatever the order.
+A row with no in-tile point adds nothing. The row sums, the accumulators and
+the lane reduction of section 3.6 wrap at 32 bits, so each may be formed in
+any order or kept in carry-save form. The split of a row between lanes is
+part of the result, because each row product is shifted on its own. At four
+lanes a row gives two shifted products per accumulator where one or two
+lanes give one, so each in-tile row can lower an accumulator by one LSB
+(16 LSB per grid at most, before wrapping). One and two lanes give the same
+forces, and four lanes give forces of their own, which the reference model
+forms when it is given the lane count.
 
 3.6 Force
 ---------
@@ -176,9 +199,10 @@ once in four cycles. Off-tile points take their cycle like any other, with the
 write suppressed and, in gather, no contribution.
 
 With four lanes per grid, lane L takes the points with local z[1] = L[1] and
-local x[1] = L[0], in rows of two cycles, visiting x[0] = c in cycle c. With one
-lane per grid, the lane takes all four z values in footprint order, in rows of
-four cycles.
+local x[1] = L[0], in rows of two cycles, visiting x[0] = c in cycle c. Its row
+is half a footprint row, and gather sums it apart from the other half
+(section 3.5). With one lane per grid, the lane takes all four z values in
+footprint order, in rows of four cycles.
 
 4.3 Read-modify-write and forwarding
 ------------------------------------

@@ -12,8 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pme_model as pm
 
-GENERATOR = "gen_cases"
-NONE = 0xFFFFFFFF
+GENERATOR    = "gen_cases"
+NONE         = 0xFFFFFFFF
+DESIGN_LANES = 2
 
 NAMED_BITS = {
     pm.CONFIG_ORIGIN:    0xF | 0x1F << 32 | 0x1F << 40 | 0x1F << 48,
@@ -62,10 +63,10 @@ def window_events(first, second):
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, lanes):
         self.name = name
         self.random = random.Random(seed)
-        self.model = pm.PmeModel(pm.StandInEngine())
+        self.model = pm.PmeModel(pm.StandInEngine(), lanes_per_grid=lanes)
         self.steps = []
         self.step = None
         self.origin = (0, 0, 0)
@@ -228,17 +229,17 @@ def spread_step(case, spread):
 # Cases
 # ----------------------------------------------------------------------------
 
-def workload(root):
-    case = Case("workload", 101)
+def workload(root, lanes):
+    case = Case("workload", 101, lanes)
     preamble(case, (16, 0, 16), table="smooth")
     particles = [case.local_particle() for _ in range(640)]
     time_step(case, particles)
     case.write(root)
 
 
-def forwarding(root):
+def forwarding(root, lanes):
     """Chains of particles whose last row and the next first row share a word."""
-    case = Case("forwarding", 202)
+    case = Case("forwarding", 202, lanes)
     preamble(case, (0, 16, 8))
 
     def inside(particle):
@@ -270,10 +271,10 @@ def forwarding(root):
     case.write(root)
 
 
-def tile_edge(root):
+def tile_edge(root, lanes):
     """Footprints across and outside the tile, and masked rows matching the
     next particle's first row."""
-    case = Case("tile_edge", 303)
+    case = Case("tile_edge", 303, lanes)
     preamble(case, (24, 8, 30))
     total_masked = total_forwarded = 0
     for origin in ((24, 8, 30), (3, 17, 0)):
@@ -304,16 +305,16 @@ def tile_edge(root):
     case.write(root)
 
 
-def backpressure(root):
-    case = Case("backpressure", 404)
+def backpressure(root, lanes):
+    case = Case("backpressure", 404, lanes)
     preamble(case, (8, 24, 0))
     particles = [case.local_particle() for _ in range(96)]
     time_step(case, particles)
     case.write(root)
 
 
-def ordering(root):
-    case = Case("ordering", 505)
+def ordering(root, lanes):
+    case = Case("ordering", 505, lanes)
     preamble(case, (16, 16, 16))
     first = [case.local_particle() for _ in range(24)]
     second = [case.local_particle() for _ in range(24)]
@@ -352,8 +353,8 @@ def ordering(root):
     case.write(root)
 
 
-def core_reset(root):
-    case = Case("core_reset", 606)
+def core_reset(root, lanes):
+    case = Case("core_reset", 606, lanes)
     preamble(case, (0, 0, 0))
     case.core_reset()
     # sent during an idle core reset, starting with a lone odd influence
@@ -371,9 +372,9 @@ def core_reset(root):
     case.write(root)
 
 
-def core_reset_transfer(root):
+def core_reset_transfer(root, lanes):
     """Core resets in the send, the k-space pass, the receive and the gather."""
-    case = Case("core_reset_transfer", 707)
+    case = Case("core_reset_transfer", 707, lanes)
     preamble(case, (16, 8, 0))
     for cut in (12, 12, 12, 40):
         time_step(case, [case.local_particle() for _ in range(cut)])
@@ -382,8 +383,8 @@ def core_reset_transfer(root):
     case.write(root)
 
 
-def net_reset(root):
-    case = Case("net_reset", 808)
+def net_reset(root, lanes):
+    case = Case("net_reset", 808, lanes)
     preamble(case, (8, 0, 24))
     case.network_reset()
     time_step(case, [case.local_particle() for _ in range(12)])
@@ -400,8 +401,8 @@ def net_reset(root):
     case.write(root)
 
 
-def both_resets(root):
-    case = Case("both_resets", 909)
+def both_resets(root, lanes):
+    case = Case("both_resets", 909, lanes)
     preamble(case, (24, 24, 8))
     time_step(case, [case.local_particle() for _ in range(40)])
     case.core_reset()
@@ -413,10 +414,10 @@ def both_resets(root):
     case.write(root)
 
 
-def sweep(root, resets):
+def sweep(root, lanes, resets):
     """Short steps, each cut by a network reset except the last, alternately
     during the spread and during the gather."""
-    case = Case("sweep", 1010)
+    case = Case("sweep", 1010, lanes)
     preamble(case, (0, 24, 16))
     for number in range(resets + 1):
         if number:
@@ -431,8 +432,8 @@ def sweep(root, resets):
     case.write(root)
 
 
-def short(root):
-    case = Case("short", 1111)
+def short(root, lanes):
+    case = Case("short", 1111, lanes)
     preamble(case, (16, 16, 0))
     time_step(case, [case.local_particle() for _ in range(12)])
     case.write(root)
@@ -448,7 +449,7 @@ CASES = {
     "core_reset_transfer": core_reset_transfer,
     "net_reset": net_reset,
     "both_resets": both_resets,
-    "sweep": lambda root: sweep(root, 12),
+    "sweep": lambda root, lanes: sweep(root, lanes, 12),
     "short": short,
 }
 
@@ -456,13 +457,15 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--lanes", type=int, choices=pm.LANE_COUNTS, default=DESIGN_LANES,
+                        help="lanes per grid of the design under test")
     parser.add_argument("cases", nargs="*", help=", ".join(CASES))
     arguments = parser.parse_args()
     unknown = set(arguments.cases) - set(CASES)
     if unknown:
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
     for name in arguments.cases or CASES:
-        CASES[name](os.path.normpath(arguments.out))
+        CASES[name](os.path.normpath(arguments.out), arguments.lanes)
 
 
 if __name__ == "__main__":

@@ -192,28 +192,43 @@ def kspace_point(ar, ai, br, bi, influence, cosine, sine):
 # Gather and force
 # ----------------------------------------------------------------------------
 
-def gather_grid(grid, axes):
+LANE_COUNTS = (1, 2, 4)
+
+
+def row_half(local_x, lanes_per_grid):
+    return (local_x >> 1) & 1 if lanes_per_grid == 4 else 0
+
+
+def gather_grid(grid, axes, lanes_per_grid=2):
+    if lanes_per_grid not in LANE_COUNTS:
+        raise ValueError(f"lanes per grid must be one of {LANE_COUNTS}, not {lanes_per_grid}")
     (lx, inx, wx, dx), (ly, iny, wy, dy), (lz, inz, wz, dz) = axes
     energy = gx = gy = gz = 0
     for k in range(4):
         for j in range(4):
             if not (iny[j] and inz[k]):
                 continue
-            s0 = s1 = 0
-            for i in range(4):
-                if inx[i]:
-                    phi = grid[point_index(lx[i], ly[j], lz[k])]
-                    s0 += (phi * wx[i]) >> 16
-                    s1 += (phi * dx[i]) >> 16
-            s0 = wrap32(s0)
-            s1 = wrap32(s1)
             fe = wrap18((wy[j] * wz[k]) >> 16)
             fy = wrap18((dy[j] * wz[k]) >> 16)
             fz = wrap18((wy[j] * dz[k]) >> 16)
-            energy = wrap32(energy + ((s0 * fe) >> 16))
-            gx = wrap32(gx + ((s1 * fe) >> 16))
-            gy = wrap32(gy + ((s0 * fy) >> 16))
-            gz = wrap32(gz + ((s0 * fz) >> 16))
+
+            # At four lanes a lane holds half of each row (one value of local
+            # x[1]) and shifts its own row products.
+            halves = [[0, 0], [0, 0]]
+            for i in range(4):
+                if inx[i]:
+                    phi = grid[point_index(lx[i], ly[j], lz[k])]
+                    half = halves[row_half(lx[i], lanes_per_grid)]
+                    half[0] += (phi * wx[i]) >> 16
+                    half[1] += (phi * dx[i]) >> 16
+
+            for s0, s1 in halves:
+                s0 = wrap32(s0)
+                s1 = wrap32(s1)
+                energy = wrap32(energy + ((s0 * fe) >> 16))
+                gx = wrap32(gx + ((s1 * fe) >> 16))
+                gy = wrap32(gy + ((s0 * fy) >> 16))
+                gz = wrap32(gz + ((s0 * fz) >> 16))
     return energy, gx, gy, gz
 
 
@@ -430,8 +445,11 @@ class Transform:
 
 
 class PmeModel:
-    def __init__(self, engine=None, gather_grid_b_own_weights=False):
+    def __init__(self, engine=None, gather_grid_b_own_weights=False, lanes_per_grid=2):
+        if lanes_per_grid not in LANE_COUNTS:
+            raise ValueError(f"lanes per grid must be one of {LANE_COUNTS}, not {lanes_per_grid}")
         self.engine = engine
+        self.lanes_per_grid = lanes_per_grid
         self.gather_grid_b_own_weights = gather_grid_b_own_weights
         self.influence = [0] * SPECTRAL_BEATS
         self.grids = ([0] * TILE_POINTS, [0] * TILE_POINTS)
@@ -505,9 +523,10 @@ class PmeModel:
             spread_grid(self.grids[1], charge, axes_b)
             return
 
-        accumulators_a = gather_grid(self.grids[0], axes_a)
+        accumulators_a = gather_grid(self.grids[0], axes_a, self.lanes_per_grid)
         accumulators_b = gather_grid(self.grids[1],
-                                     axes_b if self.gather_grid_b_own_weights else axes_a)
+                                     axes_b if self.gather_grid_b_own_weights else axes_a,
+                                     self.lanes_per_grid)
         values = force_values(charge, self.scale, accumulators_a, accumulators_b)
         self.force_records.append(pack_words(values))
 
@@ -549,8 +568,8 @@ class PmeModel:
         self.open_transform = None
 
 
-def run_records(records, engine=None):
-    model = PmeModel(engine or StandInEngine())
+def run_records(records, engine=None, lanes_per_grid=2):
+    model = PmeModel(engine or StandInEngine(), lanes_per_grid=lanes_per_grid)
     for config, data in records:
         model.record(config, data)
     return model
@@ -567,8 +586,8 @@ def write_vector_file(path, generator, lines):
             stream.write(line + "\n")
 
 
-def write_case(directory, source, generator="gen_cases"):
-    model = source if isinstance(source, PmeModel) else run_records(source)
+def write_case(directory, source, generator="gen_cases", lanes_per_grid=2):
+    model = source if isinstance(source, PmeModel) else run_records(source, lanes_per_grid=lanes_per_grid)
     if model.open_transform is not None:
         raise RuntimeError("case ends inside an open transform")
     os.makedirs(directory, exist_ok=True)

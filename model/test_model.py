@@ -3,6 +3,9 @@
 # test_model.py : checks of the PME reference model
 # ----------------------------------------------------------------------------
 
+import contextlib
+import filecmp
+import io
 import math
 import os
 import random
@@ -12,6 +15,7 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 import pme_model as pm
 
 import numpy
@@ -217,6 +221,114 @@ def force_values_average_and_sign():
     assert (fx, fy, fz) == (-1200, 1200, 0)
     wrapped = pm.force_values(1 << 16, 1 << 24, ((1 << 31) - 1, 0, 0, 0), (1, 0, 0, 0))
     assert wrapped[3] == -(1 << 30)
+
+
+# ----------------------------------------------------------------------------
+# Lane counts
+# ----------------------------------------------------------------------------
+
+def lane_rows(axes, lanes, lane):
+    """(j, k, points i) of each row of one lane, in the lane schedule's order."""
+    (lx, _, _, _), _, (lz, _, _, _) = axes
+    z_values = range(4)
+    if lanes > 1:
+        z_bit = lane if lanes == 2 else lane >> 1
+        z_values = [k for k in range(4) if (lz[k] >> 1) & 1 == z_bit]
+    cycles = [2 * (lane & 1) + c for c in range(2)] if lanes == 4 else range(4)
+    points = [i for c in cycles for i in range(4) if lx[i] & 3 == c]
+    return [(j, k, points) for k in z_values for j in range(4)]
+
+
+def lane_gather(grid, axes, lanes):
+    """Gather summed lane by lane, as the lanes and the force unit form it."""
+    (lx, inx, wx, dx), (ly, iny, wy, dy), (lz, inz, wz, dz) = axes
+    totals = [0, 0, 0, 0]
+    for lane in range(lanes):
+        accumulators = [0, 0, 0, 0]
+        for j, k, points in lane_rows(axes, lanes, lane):
+            s0 = s1 = 0
+            for i in points:
+                if inx[i] and iny[j] and inz[k]:
+                    phi = grid[pm.point_index(lx[i], ly[j], lz[k])]
+                    s0 = pm.wrap32(s0 + pm.wrap32((phi * wx[i]) >> 16))
+                    s1 = pm.wrap32(s1 + pm.wrap32((phi * dx[i]) >> 16))
+            fe = pm.wrap18((wy[j] * wz[k]) >> 16)
+            fy = pm.wrap18((dy[j] * wz[k]) >> 16)
+            fz = pm.wrap18((wy[j] * dz[k]) >> 16)
+            products = (s0 * fe, s1 * fe, s0 * fy, s0 * fz)
+            accumulators = [pm.wrap32(a + (p >> 16)) for a, p in zip(accumulators, products)]
+        totals = [pm.wrap32(t + a) for t, a in zip(totals, accumulators)]
+    return tuple(totals)
+
+
+def random_axes(rng):
+    coordinates = [rng.randrange(1 << 32) for _ in range(3)]
+    origin = [rng.randrange(32) for _ in range(3)]
+    return pm.particle_axes(coordinates, rng.randrange(1 << 23, 1 << 25), origin)[0]
+
+
+@check
+def lane_schedule_visits_every_point_once():
+    rng = random.Random(11)
+    for _ in range(200):
+        axes = random_axes(rng)
+        lx, lz = axes[0][0], axes[2][0]
+        for lanes in pm.LANE_COUNTS:
+            visited = [(i, j, k) for lane in range(lanes)
+                       for j, k, points in lane_rows(axes, lanes, lane) for i in points]
+            assert sorted(visited) == [(i, j, k) for i in range(4) for j in range(4) for k in range(4)]
+            for lane in range(lanes):
+                for j, k, points in lane_rows(axes, lanes, lane):
+                    assert len(points) == (2 if lanes == 4 else 4)
+                    if lanes == 2:
+                        assert (lz[k] >> 1) & 1 == lane
+                    if lanes == 4:
+                        assert (lz[k] >> 1) & 1 == lane >> 1
+                        assert all((lx[i] >> 1) & 1 == lane & 1 for i in points)
+
+
+@check
+def gather_follows_lane_schedule():
+    rng = random.Random(12)
+    for lanes in pm.LANE_COUNTS:
+        for number in range(300):
+            axes = random_axes(rng)
+            # full-range potentials make the sums wrap, small ones do not
+            bits = 31 if number % 2 else 24
+            grid = [rng.randrange(-(1 << bits), 1 << bits) for _ in range(pm.TILE_POINTS)]
+            assert pm.gather_grid(grid, axes, lanes) == lane_gather(grid, axes, lanes), (lanes, number)
+
+
+@check
+def four_lanes_round_each_half_row():
+    rng = random.Random(13)
+    differing = 0
+    worst = 0
+    for _ in range(300):
+        axes = random_axes(rng)
+        grid = [rng.randrange(-(1 << 24), 1 << 24) for _ in range(pm.TILE_POINTS)]
+        one, two, four = (pm.gather_grid(grid, axes, lanes) for lanes in pm.LANE_COUNTS)
+        assert one == two
+        rows = sum(axes[1][1][j] and axes[2][1][k] for j in range(4) for k in range(4))
+        # two floored halves fall at most one LSB below the floored whole row
+        for whole, halves in zip(two, four):
+            assert 0 <= whole - halves <= rows
+            worst = max(worst, whole - halves)
+        differing += two != four
+    print(f"    four lanes differ from two on {differing} of 300 particles, by at most {worst} LSB")
+    assert differing > 0
+
+
+@check
+def lane_count_is_checked():
+    for lanes in (0, 3, 8):
+        for build in (lambda: pm.PmeModel(lanes_per_grid=lanes),
+                      lambda: pm.gather_grid([0] * pm.TILE_POINTS, random_axes(random.Random(1)), lanes)):
+            try:
+                build()
+            except ValueError:
+                continue
+            raise AssertionError(f"{lanes} lanes per grid accepted")
 
 
 # ----------------------------------------------------------------------------
@@ -532,6 +644,25 @@ def vector_files_written():
             assert int(stream.read().splitlines()[1], 16) == model.forces[0]
 
 
+@check
+def committed_cases_match_model():
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    with tempfile.TemporaryDirectory() as directory:
+        with contextlib.redirect_stdout(io.StringIO()):
+            for write in gen_cases.CASES.values():
+                write(directory, gen_cases.DESIGN_LANES)
+        differing = []
+        for name in gen_cases.CASES:
+            files = sorted(os.listdir(os.path.join(directory, name)))
+            assert sorted(os.listdir(os.path.join(committed, name))) == files, name
+            _, mismatch, errors = filecmp.cmpfiles(os.path.join(directory, name),
+                                                   os.path.join(committed, name), files, shallow=False)
+            differing += [f"{name}/{file}" for file in mismatch + errors]
+    print(f"    {len(gen_cases.CASES)} cases at {gen_cases.DESIGN_LANES} lanes per grid, "
+          f"{len(differing)} files differ from tests/cases")
+    assert not differing, ", ".join(differing)
+
+
 # ----------------------------------------------------------------------------
 # Ewald comparison
 # ----------------------------------------------------------------------------
@@ -563,7 +694,7 @@ def ewald_reference(system):
     return forces, charges * potentials
 
 
-def eight_unit_forces(system, gather_grid_b_own_weights=False):
+def eight_unit_forces(system, gather_grid_b_own_weights=False, lanes=2):
     origins = [(x, y, z) for z in (0, 16) for y in (0, 16) for x in (0, 16)]
     scale = pm.to_fixed(CELLS_PER_LENGTH, 24)
     particles = [pm.particle_record(*(pm.to_fixed(c, 16) for c in position), pm.to_fixed(q, 16))
@@ -571,7 +702,7 @@ def eight_unit_forces(system, gather_grid_b_own_weights=False):
 
     units = {}
     for origin in origins:
-        unit = pm.PmeModel(gather_grid_b_own_weights=gather_grid_b_own_weights)
+        unit = pm.PmeModel(gather_grid_b_own_weights=gather_grid_b_own_weights, lanes_per_grid=lanes)
         influence = pm.quantize_influence(pm.smooth_pme_influence(
             origin, EWALD_COEFFICIENT, BOX_LENGTH, COULOMB_CONSTANT))
         records = [pm.origin_packet(*origin), pm.scale_packet(scale)]
@@ -594,10 +725,10 @@ def eight_unit_forces(system, gather_grid_b_own_weights=False):
     return total[:, :3] / 65536.0, total[:, 3] / 65536.0
 
 
-def ewald_errors(gather_grid_b_own_weights):
+def ewald_errors(gather_grid_b_own_weights, lanes=2):
     system = small_system()
     reference_forces, reference_energies = ewald_reference(system)
-    forces, energies = eight_unit_forces(system, gather_grid_b_own_weights)
+    forces, energies = eight_unit_forces(system, gather_grid_b_own_weights, lanes)
     force_error = math.sqrt(((forces - reference_forces) ** 2).mean()
                             / (reference_forces ** 2).mean())
     energy_error = math.sqrt(((energies - reference_energies) ** 2).mean()
@@ -607,11 +738,12 @@ def ewald_errors(gather_grid_b_own_weights):
 
 @check
 def forces_match_ewald_sum():
-    force_error, energy_error, size = ewald_errors(False)
-    print(f"    8 particles, rms reference force {size:.1f}: relative rms force error "
-          f"{force_error:.2e} (limit {FORCE_TOLERANCE:.0e}), energy {energy_error:.2e} "
-          f"(limit {ENERGY_TOLERANCE:.0e})")
-    assert force_error < FORCE_TOLERANCE and energy_error < ENERGY_TOLERANCE
+    for lanes in pm.LANE_COUNTS:
+        force_error, energy_error, size = ewald_errors(False, lanes)
+        print(f"    lanes per grid {lanes}, 8 particles, rms reference force {size:.1f}: relative rms force "
+              f"error {force_error:.2e} (limit {FORCE_TOLERANCE:.0e}), energy {energy_error:.2e} "
+              f"(limit {ENERGY_TOLERANCE:.0e})")
+        assert force_error < FORCE_TOLERANCE and energy_error < ENERGY_TOLERANCE
 
 
 @check

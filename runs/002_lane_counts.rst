@@ -22,3 +22,7 @@ forces that differ by a few LSB from the reference model. The RTL sums each
 lane's half of a row before the row-factor product, as the design plan's
 gather formula reads per lane, while the model sums whole rows. The plan and
 the model must agree before four lanes can be used. One lane passes every run.
+
+Note: run 012 settles the order in the plan and makes the model form the
+lanes' row sums at each lane count. The bench passes at one, two and four
+lanes per grid since then.
