@@ -27,10 +27,10 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
    008   8271298     whole          +35.6      0         +11.6    -         0      14,649      107,430
                      sign-off
    009   a6b71f6     whole          +24.8      0         +10.9    -         0      14,602      107,430
-                     sign-off, PASS
-   010   a8ff381     synthesis      -         -         -        -         -      -           107,076 /
+                     sign-off PASS
+   010   a8ff381     synthesis      -          -         -        -         -      -           107,076 /
                      (2 settings)                                                              107,149
-   012   9aa5bd5     bench at 1,    -         -         -        -         -      -           -
+   012   9aa5bd5     bench at 1,    -          -         -        -         -      -           -
                      2 and 4 lanes
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
