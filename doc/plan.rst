@@ -255,7 +255,10 @@ The units and their modules are listed below.
    K-space       ``kspace``          influence table, phase factor and influence multiply
    FFT link      ``fft_link``        credit counters, receive buffer, transfer sequencing
    Force         ``force_sum``       lane reduction, grid average, charge and scale multiply
-   Wrappers      ``grid_ram``, ``wide_ram``, ``clock_gate``, ``sync_cell``
+   Wrappers      ``grid_ram``,       SRAM, clock gate and synchronizer wrappers
+                 ``wide_ram``,
+                 ``clock_gate``,
+                 ``sync_cell``
    ============  ==================  ==================================================================
 
 The top ``pme`` holds the port registers, the reset registers of both
@@ -398,26 +401,26 @@ buffers. Its ports on the core side are listed below.
 
 .. table:: net_rx, core side
 
-   ====================  ===  ========================  ===================================================
-   Port                  Dir  Width                     Function
-   ====================  ===  ========================  ===================================================
-   head_valid            out  1                         a record is at the head of the input FIFO
-   head_config           out  1                         it is a configuration packet
-   head_data             out  128                       the record
-   head_pop              in   1                         remove the head record
-   head_to_buffer        in   1                         with head_pop: move the particle into the buffers
-   buffer_full           out  1                         the particle buffers cannot take a record
-   buffer_empty          out  1                         the particle buffers are empty
-   buffer_flush          in   1                         empty the particle buffers
-   particle_valid,       out,                           to spline
-   particle_ready,       in,
-   particle_data         out
-   force_valid,          in   1, 128                    from force_sum
+   ====================  ====  ========================  ===================================================
+   Port                  Dir   Width                     Function
+   ====================  ====  ========================  ===================================================
+   head_valid            out   1                         a record is at the head of the input FIFO
+   head_config           out   1                         it is a configuration packet
+   head_data             out   128                       the record
+   head_pop              in    1                         remove the head record
+   head_to_buffer        in    1                         with head_pop: move the particle into the buffers
+   buffer_full           out   1                         the particle buffers cannot take a record
+   buffer_empty          out   1                         the particle buffers are empty
+   buffer_flush          in    1                         empty the particle buffers
+   particle_valid,       out,                            to spline
+   particle_ready,       in, 
+   particle_data         out 
+   force_valid,          in    1, 128                    from force_sum
    force_data
-   force_free            out  4                         free places in the force FIFO, as seen by the core
-   flush_request         out  1                         a network reset asks the core to end its phase
-   flush_ready           in   1                         the core has ended it
-   ====================  ===  ========================  ===================================================
+   force_free            out   4                         free places in the force FIFO, as seen by the core
+   flush_request         out   1                         a network reset asks the core to end its phase
+   flush_ready           in    1                         the core has ended it
+   ====================  ====  ========================  ===================================================
 
 The force FIFO and the input FIFO are 8 entries deep. The force slot count in
 the sequencer subtracts the gather particles that are in the lanes or the force
@@ -475,15 +478,15 @@ listed below.
 
 .. table:: Outline
 
-   ===========================  ============
-   Figure                       Value
-   ===========================  ============
-   Die width                    301.32 um
-   Die height                   200.88 um
-   Die area                     60,529 um2
-   Utilization, first floorplan 52.52%
-   Utilization after placement  56.0%
-   ===========================  ============
+   =============================  ============
+   Figure                         Value
+   =============================  ============
+   Die width                      301.32 um
+   Die height                     200.88 um
+   Die area                       60,529 um2
+   Utilization, first floorplan   52.52%
+   Utilization after placement    56.0%
+   =============================  ============
 
 7.2 Macros
 ----------
@@ -537,14 +540,14 @@ data, crosses the core.
 =================
 
 The core tree is built from ``clk`` with BUFx4, BUFx8 and BUFx12f buffers,
-its wires estimated on M5. The macros' clock pins are taken off the tree while
-it is built. Each macro then gets a BUFx12f tap hung on a net of the tree that
-clocked it before, below its unit gate or on the ungated part, whose arrival
-is nearest the register mean minus 50 ps, so the macros are clocked about
-50 ps early. This eases the macros' 50 ps hold and gives the read path the
-same margin. At FF the lead shrinks, and hold into the macros is checked
-there at every stage. ``net_clk`` has a small tree of its own near the north
-edge.
+its wires estimated on M5. Every macro is clocked 50 ps ahead of the
+registers that it talks to, at SS. This eases the macros' 50 ps hold and
+gives the read path the same margin. The lead is given to the tree builder
+as a latency of -50 ps on each macro's clock pin, which it builds as skew,
+also for the macros below a unit gate, and the latency is removed once the
+tree stands. At FF the lead shrinks, and hold into the macros is checked
+there at every stage. ``net_clk`` has a small tree of its own near the
+north edge.
 
 Each large unit takes ``clk`` through a unit gate, and the register gates of
 the unit hang below it. A unit gate is open during ``core_reset`` and while
@@ -553,45 +556,51 @@ sequencer, the core side of ``net_rx``, the reset registers, the FFT pin
 registers, the influence table write registers and the particle buffer macros.
 The grid bank and influence table macros are clocked through their unit's
 gates. Every enable is an OR of register outputs and of strobes decoded from
-registers, because the tree builder puts the unit gates part of the way down
-the tree, 150 to 300 ps ahead of the registers. Each unit asserts at every
-``clk`` edge that no input strobe or result arrives while its gate is closed.
-The unit gates are listed below.
+registers, because a unit gate is clocked well ahead of the registers
+below it. Each unit asserts at every ``clk`` edge that no input strobe or
+result arrives while its gate is closed.
+
+Each unit gate is placed by the flow at the mean position of the sinks below
+it, fixed there before the tree is built, and given an ICGx4 cell, since it
+drives its unit's whole subtree. The tree builder then feeds it from the
+ungated part of the tree and builds its subtree below it. The unit gates and
+their places are listed below.
 
 .. table:: Unit clock gates
 
-   ==============================  ===================================  ==============================================
-   Gate                            Clocks                               Open while
-   ==============================  ===================================  ==============================================
-   ``u_spline/u_unit_gate``        the spline unit                      ``particle_valid``, or a particle in the unit
-   ``u_grid_array/u_unit_gate``    job, clear and stream registers      ``job_valid``, a job running or in its
-                                                                        stages, ``acc_valid``, the clear, a stream
-                                                                        request or its read, or one cycle after a
-                                                                        stream write or the last clear write
-   ``u_grid_array/g_grid[g].``     lanes, bank unit and macros of       as ``u_grid_array/u_unit_gate``
-   ``u_grid_gate``                 grid g
-   ``u_kspace/u_unit_gate``        the k-space pipeline and the         ``pass_start``, ``in_valid``, a beat in the
-                                   influence macros                     pipeline, or a pending table write
-   ``u_fft_link/u_unit_gate``      credits, sequencing, receive         a transform, a beat or credit in the pin
-                                   buffer and output ports              registers, receive credits owed, or
-                                                                        ``fft_rx_credit`` or ``fft_tx_valid`` high
-   ``u_force_sum/u_unit_gate``     the force unit                       ``acc_valid``, or a step in flight
-   ==============================  ===================================  ==============================================
+   ==============================  ============  ===================================  ==============================================
+   Gate                            Place (um)    Clocks                               Open while
+   ==============================  ============  ===================================  ==============================================
+   ``u_spline/u_unit_gate``        226.3, 139.5  the spline unit                      ``particle_valid``, or a particle in the unit
+   ``u_grid_array/u_unit_gate``    223.9, 125.4  job, clear and stream registers      ``job_valid``, a job running or in its
+                                                                                      stages, ``acc_valid``, the clear, a stream
+                                                                                      request or its read, or one cycle after a
+                                                                                      stream write or the last clear write
+   ``u_grid_array/g_grid[0].``     90.8, 112.5   lanes, bank unit and macros of       as ``u_grid_array/u_unit_gate``
+   ``u_grid_gate``                               grid A
+   ``u_grid_array/g_grid[1].``     221.0, 97.8   lanes, bank unit and macros of       as ``u_grid_array/u_unit_gate``
+   ``u_grid_gate``                               grid B
+   ``u_kspace/u_unit_gate``        137.2, 39.2   the k-space pipeline and the         ``pass_start``, ``in_valid``, a beat in the
+                                                 influence macros                     pipeline, or a pending table write
+   ``u_fft_link/u_unit_gate``      111.0, 84.4   credits, sequencing, receive         a transform, a beat or credit in the pin
+                                                 buffer and output ports              registers, receive credits owed, or
+                                                                                      ``fft_rx_credit`` or ``fft_tx_valid`` high
+   ``u_force_sum/u_unit_gate``     99.9, 142.2   the force unit                       ``acc_valid``, or a step in flight
+   ==============================  ============  ===================================  ==============================================
 
 Every flip-flop is swapped for its scan twin (SDFH) after the floorplan. The
 twin has only QN, so each flop of a chain inverts. After a first placement the
-flops are stitched by location into eight chains on ``clk`` of 1,871 or 1,872
-flops and one chain on ``net_clk`` of 1,335. Each chain runs up the west half
+flops are stitched by location into eight chains on ``clk`` of 1,872 flops
+and one chain on ``net_clk`` of 1,334. Each chain runs up the west half
 of its slab and down the east half, so it starts and ends near the south edge.
 A synchronizer's first stage is always followed in its chain by its own second
 stage, so no chain ends on a first stage. After the clock tree the chains are
 reordered leaf by leaf of the tree, which cut the hold buffers at the tree
 from 5,083 to about 540. The first and last flops of a chain are port
 registers, whose skew is held to 5% of the period, so the two leaves of each
-chain whose arrival lies nearest the register mean open and close it. The
-unit gate of grid A puts its registers 30 to 50 ps after those of grid B,
-which left chain 0's ends 54 ps from the mean before this rule. ``scan_en`` drives a tree of 779 buffers in five
-levels, and every clock gate takes it on its test enable.
+chain whose arrival lies nearest the register mean open and close it.
+``scan_en`` drives a tree of 779 buffers in five levels, and every clock gate
+takes it on its test enable.
 
 9 Power grid
 ============

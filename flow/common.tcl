@@ -79,16 +79,13 @@ proc center_of {inst} {
                [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# The scan enable tree and the macro clock taps are built by hand and stay
-# as built
+# The scan enable tree is built by hand and stays as built
 proc keep_hand_built {} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[string match scan_en_tree_* $name]} {
       set_dont_touch $name
       set_dont_touch [[[$inst findITerm Y] getNet] getName]
-    } elseif {[string match macro_clock_tap_* $name]} {
-      set_dont_touch $name
     }
   }
 

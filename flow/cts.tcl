@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl : clock trees, macro clock taps and repair at SS and FF
+# cts.tcl : clock trees, early macro clocks and repair at SS and FF
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -10,52 +10,62 @@ read_sdc $::env(SDC_FUNC)
 keep_hand_built
 
 # ============================================================================
-# Macros off the tree
+# Unit clock gates
 # ============================================================================
 
-# The tree builder would put the macros on a tree of their own, early and
-# spread out, so their clock pins are taken off and joined to the register
-# tree by hand once it stands. Each macro keeps the source of its clock,
-# the port or a clock gate, so that a gated macro is tapped below its gate.
-proc clock_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      error "no driver on clock net [$net getName]"
-    }
-    if {[string match *dbBTerm* $driver]} {
-      return [list port [$driver getName]]
-    }
-    set inst [$driver getInst]
-    set gate_output [$inst findITerm GCLK]
-    if {$gate_output ne "NULL" && $gate_output ne ""} {
-      return [list gate [$inst getName]]
-    }
-    set net [[$inst findITerm A] getNet]
+# Each unit gate stands where the plan puts it, at the mean of the sinks
+# below it, and is fixed there. The tree builder would otherwise move it,
+# so the ungated part of the tree changed from one layout to the next. The
+# gate drives its unit's whole subtree and the macros' trunk, so it is
+# given a stronger cell than synthesis chose.
+set gate_master [[ord::get_db] findMaster $cts(unit_gate_cell)]
+foreach {name x y} $cts(unit_gates) {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "unit clock gate $name not found"
   }
-  error "no clock source found for net [$net getName]"
+  set best_row ""
+  set best_distance 1e12
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[to_dbu $x] < [$box xMin] || [to_dbu $x] > [$box xMax] - 2000} continue
+    lassign [$row getOrigin] row_x row_y
+    set gap [expr {abs($row_y - [to_dbu $y])}]
+    if {$gap < $best_distance} {
+      set best_distance $gap
+      set best_row $row
+    }
+  }
+  lassign [$best_row getOrigin] row_x row_y
+  set site_width [[$best_row getSite] getWidth]
+  set column [expr {$row_x + round(([to_dbu $x] - $row_x) / double($site_width)) * $site_width}]
+  $inst swapMaster $gate_master
+  $inst setOrient [$best_row getOrient]
+  $inst setLocation $column $row_y
+  $inst setPlacementStatus FIRM
 }
-
-set macros [macro_instances]
-array set macro_source {}
-foreach inst $macros {
-  set pin [$inst findITerm $cts(macro_pin)]
-  set macro_source([$inst getName]) [clock_source [$pin getNet]]
-  $pin disconnect
-}
+detailed_placement
 
 # ============================================================================
 # Trees
 # ============================================================================
 
+# Every macro is clocked ahead of the registers it talks to, which eases
+# its hold and gives its read path the same margin. The lead is set as a
+# latency on the macro's clock pin, which the tree builder turns into
+# skew and which is taken off again once the tree stands.
+set macros [macro_instances]
+set macro_pins {}
+foreach inst $macros {
+  lappend macro_pins [plain_name $inst]/$cts(macro_pin)
+}
+set_clock_latency -$cts(macro_lead) [get_pins $macro_pins]
+
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable {*}$pnr_cts_args
+unset_clock_latency [get_pins $macro_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# ============================================================================
-# Macro clock taps
-# ============================================================================
 
 proc arrival {pin_name} {
   set value [get_property [get_pins $pin_name] arrival_max_rise]
@@ -65,38 +75,12 @@ proc arrival {pin_name} {
   return $value
 }
 
-# Nets of the tree below a port or a clock gate, found through buffers
-# and not through further gates
-proc tree_nets {source} {
-  lassign $source kind name
-  if {$kind eq "port"} {
-    set start [[[block] findBTerm $name] getNet]
-  } else {
-    set start [[[[block] findInst $name] findITerm GCLK] getNet]
-  }
-  set found {}
-  set queue [list $start]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master]} continue
-      set output [$inst findITerm Y]
-      lappend found [list [$inst getName] [[$output getNet] getName]]
-      lappend queue [$output getNet]
-    }
-  }
-  return $found
-}
-
 proc mean_register_arrival {clock} {
   set total 0.0
   set count 0
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"] {
     if {![get_property $pin is_register_clock]} continue
+    if {[lsearch -exact $::macro_pins [get_full_name $pin]] >= 0} continue
     set total [expr {$total + [arrival [get_full_name $pin]]}]
     incr count
   }
@@ -107,124 +91,11 @@ proc mean_register_arrival {clock} {
 }
 
 set register_mean [mean_register_arrival $scan(core_clock)]
-set target [expr {$register_mean - $cts(macro_lead)}]
-array set taps_of {}
-foreach inst $macros {
-  set source $macro_source([$inst getName])
-  set key [join $source :]
-  if {[info exists taps_of($key)]} continue
-  set taps_of($key) [tree_nets $source]
-  if {[llength $taps_of($key)] == 0} {
-    error "no clock buffers found under [join $source]"
-  }
-}
-
-# Of the tree nets whose drivers lie nearest a tap at this location, the
-# one whose driver's arrival comes nearest the wanted one. Far nets are
-# left out, because their wire would load an upper level of the tree and
-# move every register under it.
-proc best_tap {taps location wanted} {
-  lassign $location pin_x pin_y
-  set near {}
-  foreach tap $taps {
-    lassign $tap driver net_name
-    lassign [center_of [[block] findInst $driver]] x y
-    lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver $net_name]
-  }
-  set best ""
-  set best_miss 1e9
-  foreach candidate [lrange [lsort -real -index 0 $near] 0 [expr {$::cts(tap_choices) - 1}]] {
-    lassign $candidate distance driver net_name
-    set miss [expr {abs([arrival $driver/Y] - $wanted)}]
-    if {$miss < $best_miss} {
-      set best_miss $miss
-      set best $net_name
-    }
-  }
-  return [[block] findNet $best]
-}
-
-proc tap_source {buffer} {
-  return [[[$buffer findITerm A] getNet] getName]
-}
-
-proc driver_pin {net_name} {
-  set driver [driver_of [[block] findNet $net_name]]
-  return [[$driver getInst] getName]/[[$driver getMTerm] getName]
-}
-
-# Each macro gets a buffer of its own beside its clock pin, so that its
-# load stays off the tree net that feeds the buffer.
-set index 0
-set tap_cells {}
-foreach inst $macros {
-  set pin [$inst findITerm $cts(macro_pin)]
-  set box [$pin getBBox]
-  set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                     [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set name macro_clock_tap_$index
-  set buffer [new_inst $cts(tap_buffer) $name]
-  set net [new_net $name]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [to_dbu [lindex $location 0]] [to_dbu [lindex $location 1]]
-  $buffer setPlacementStatus PLACED
-  set taps $taps_of([join $macro_source([$inst getName]) :])
-  [$buffer findITerm A] connect [best_tap $taps $location [expr {$target - $cts(tap_delay)}]]
-  lappend tap_cells [list $inst $buffer $location $taps]
-  incr index
-}
-connect_supplies
-detailed_placement
-estimate_parasitics -placement
-
-# Taps are chosen again from what each one measured, from its source net
-# to the macro pin, and each keeps the best source seen.
-array set best_source {}
-array set best_miss {}
-for {set round 0} {$round <= $cts(tap_rounds)} {incr round} {
-  set moved 0
-  foreach entry $tap_cells {
-    lassign $entry inst buffer location taps
-    set macro_pin [plain_name $inst]/$cts(macro_pin)
-    set source [tap_source $buffer]
-    set reach [arrival $macro_pin]
-    set miss [expr {$reach - $target}]
-    set name [$buffer getName]
-    if {![info exists best_miss($name)] || abs($miss) < abs($best_miss($name))} {
-      set best_miss($name) $miss
-      set best_source($name) $source
-    }
-    if {$round == $cts(tap_rounds) || abs($miss) <= $cts(tap_tolerance)} continue
-    set own [expr {$reach - [arrival [driver_pin $source]]}]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [best_tap $taps $location [expr {$target - $own}]]
-    incr moved
-  }
-  if {$moved == 0} break
-  estimate_parasitics -placement
-}
-foreach entry $tap_cells {
-  set buffer [lindex $entry 1]
-  set input [$buffer findITerm A]
-  if {[tap_source $buffer] ne $best_source([$buffer getName])} {
-    $input disconnect
-    $input connect [[block] findNet $best_source([$buffer getName])]
-  }
-  set_dont_touch [$buffer getName]
-}
-estimate_parasitics -placement
-
 set record [open [report_file cts.macros] w]
-puts $record [format "register mean arrival %.1f ps, macro target %.1f ps" $register_mean $target]
-puts $record [format "%-60s %10s %10s  %s" pin "arrival" "lead" "source"]
-foreach entry $tap_cells {
-  set inst [lindex $entry 0]
-  set pin [plain_name $inst]/$cts(macro_pin)
-  set reach [arrival $pin]
-  puts $record [format "%-60s %10.1f %10.1f  %s" $pin $reach [expr {$register_mean - $reach}] \
-    [lindex $macro_source([$inst getName]) 1]]
+puts $record [format "register mean arrival %.1f ps, macro lead wanted %.1f ps" $register_mean $cts(macro_lead)]
+puts $record [format "%-60s %10s %10s" pin arrival lead]
+foreach pin $macro_pins {
+  puts $record [format "%-60s %10.1f %10.1f" $pin [arrival $pin] [expr {$register_mean - [arrival $pin]}]]
 }
 close $record
 

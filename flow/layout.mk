@@ -5,7 +5,7 @@
 # Each stage restarts from the DEF of the one before. A stage is redone when
 # the hash of its inputs changes: the hash file is rewritten only then.
 
-.PHONY: floorplan scan place picture cts route droute eco gds final-picture layout \
+.PHONY: floorplan scan place picture cts route droute eco gds final-picture layout clock-report \
         layout-ci layout-cases check-floorplan check-floorplan-cases
 
 # ============================================================================
@@ -285,3 +285,22 @@ $(ROUTED_PNG) $(ROUTED_SMALL) &: $(LAYOUT_DIR)/final_picture.sha256
 gds: $(FINAL_GDS)
 final-picture: $(ROUTED_PNG)
 layout: $(FINAL_GDS) $(ROUTED_PNG)
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+CLOCK_REPORTS := $(LAYOUT_DIR)/reports/clock.ss.rpt $(LAYOUT_DIR)/reports/clock.ff.rpt
+
+$(eval $(call stage_hash,clock_report,$$(PNR_ID),$(FINAL_DEF) $(LAYOUT_DIR)/pme_final.spef \
+  $(LAYOUT_SDC) $(FLOW_COMMON) flow/clock_report.tcl))
+
+# One session a corner
+clock_env = CLOCK_CORNER=$(1) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/pme_final.spef \
+            CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock.$(1).rpt
+$(CLOCK_REPORTS) &: $(LAYOUT_DIR)/clock_report.sha256
+	$(call run_pnr,clock_report_ss,flow/clock_report.tcl,$(call clock_env,ss))
+	$(call run_pnr,clock_report_ff,flow/clock_report.tcl,$(call clock_env,ff))
+	@cat $(CLOCK_REPORTS)
+
+clock-report: $(CLOCK_REPORTS)

@@ -157,11 +157,18 @@ set cts(root_buffer)   BUFx12f_ASAP7_75t_R
 set cts(wire_layer)    M5
 set cts(macro_pin)     clk
 set cts(macro_lead)    50        ;# ps, macros clocked ahead of the registers
-set cts(tap_buffer)    BUFx12f_ASAP7_75t_R
-set cts(tap_delay)     30        ;# ps, estimate for the tap buffer at SS
-set cts(tap_tolerance) 10        ;# ps, a tap further off is chosen again
-set cts(tap_choices)   40        ;# nearest tree nets a tap may hang on
-set cts(tap_rounds)    6
+set cts(unit_gate_cell) ICGx4_ASAP7_75t_R
+
+# Unit clock gates at the mean of their sinks (um)
+set cts(unit_gates) {
+  {u_fft_link/u_unit_gate.u_icg}                111.0   84.4
+  {u_force_sum/u_unit_gate.u_icg}                99.9  142.2
+  {u_grid_array/g_grid\[0\].u_grid_gate.u_icg}    90.8  112.5
+  {u_grid_array/g_grid\[1\].u_grid_gate.u_icg}   221.0   97.8
+  {u_grid_array/u_unit_gate.u_icg}              223.9  125.4
+  {u_kspace/u_unit_gate.u_icg}                  137.2   39.2
+  {u_spline/u_unit_gate.u_icg}                  226.3  139.5
+}
 
 # ============================================================================
 # Timing
