@@ -18,6 +18,7 @@ parser.add_argument("--out", default="build/bench_runs")
 parser.add_argument("--lanes", type=int, default=None)
 parser.add_argument("--runs", nargs="*", default=None)
 parser.add_argument("--timeout", type=int, default=600)
+parser.add_argument("--plusargs", nargs="*", default=[])
 arguments = parser.parse_args()
 
 design = json.loads(pathlib.Path(arguments.design).read_text())
@@ -64,7 +65,7 @@ if arguments.runs:
 passed = 0
 failed = 0
 for run in runs:
-    words = [word for word in run.split() if not word.startswith("+verilator")]
+    words = [word for word in run.split() if not word.startswith("+verilator")] + arguments.plusargs
     name = ",".join(word.lstrip("+") for word in words)
     log = out / (re.sub(r"[^A-Za-z0-9_.,=-]", "_", name) + ".log")
     command = [arguments.sim, "sim", "--timescale", bench.get("timescale", "1ns/1ps"),
