@@ -89,12 +89,15 @@ RESET_DIR      := $(CHECKS_DIR)/reset
 RESET_BENCH    := tb/checks/reset_x_tb.sv
 RESET_NETLISTS := $(SYNTH_NETLIST) $(STAGE_NETLIST)
 
+# Other clock periods, phases and reset fall times, as the bench's plusargs
+RESET_PLUSARGS ?=
+
 check-reset-x:
 	@rm -rf $(RESET_DIR)
 	@runs=""; for netlist in $(RESET_NETLISTS); do \
 	  dir=$(RESET_DIR)/$$(basename $$netlist .v); \
 	  $(call cell_list,check-reset-x,$$dir,$$netlist); \
-	  $(call netlist_sim,$$dir,reset,$$netlist $(RESET_BENCH),reset_x_tb) \
+	  $(call netlist_sim,$$dir,reset,$$netlist $(RESET_BENCH),reset_x_tb,,$(RESET_PLUSARGS)) \
 	    || echo "simulator exit $$?" >> $$dir/reset.messages; \
 	  runs="$$runs --run $$netlist $$dir/reset.log"; \
 	done; \

@@ -68,7 +68,8 @@
       "+test=net_reset",
       "+test=both_resets",
       "+test=sweep",
-      "+test=random_start +verilator+rand+reset+2"
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=reset_bounds"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -117,6 +118,12 @@ class Case:
         for particle in particles:
             self.send(pm.particle_record(*particle))
 
+    def discarded(self, packet):
+        """A record that the bench times against a reset, so the block must
+        discard it. It is sent, but the model does not apply it."""
+        config, data = packet
+        self.model.records.append((bool(config), data & pm.MASK128))
+
     # Steps
 
     def begin_step(self):
@@ -212,6 +219,19 @@ def time_step(case, spread, gather=None):
     case.mode(pm.MODE_TRANSFORM)
     case.mode(pm.MODE_GATHER)
     case.particles(spread if gather is None else gather)
+    case.end_step()
+
+
+def direct_step(case, particles, scale=False):
+    """Clear and spread, then gather on the charge grids, with no transform
+    and no origin packet."""
+    case.begin_step()
+    if scale:
+        case.set_scale(case.scale)
+    case.mode(pm.MODE_SPREAD)
+    case.particles(particles)
+    case.mode(pm.MODE_GATHER)
+    case.particles(particles)
     case.end_step()
 
 
@@ -432,6 +452,50 @@ def sweep(root, lanes, resets):
     case.write(root)
 
 
+def reset_bounds(root, lanes, network_trials):
+    """Origin packets that a reset must discard, each followed by a step
+    that sends no origin, so an origin applied by mistake moves its forces.
+    The network trials come first, then two trials with both resets."""
+    case = Case("reset_bounds", 1212, lanes)
+    case.begin_step()
+    case.set_origin((8, 16, 24))
+    case.set_scale(random_scale(case.random))
+    case.end_step()
+    direct_step(case, [case.local_particle() for _ in range(4)])
+
+    def trial(first_mode, core):
+        packet = pm.origin_packet(*((o + 16) % pm.MESH for o in case.origin))
+        case.begin_step()
+        if first_mode:
+            case.mode(pm.MODE_SPREAD)
+        wrong = copy.deepcopy(case.model)
+        case.discarded(packet)
+        case.end_step()
+        if core:
+            case.core_reset()
+            case.origin = (0, 0, 0)
+        case.network_reset()
+        direct_step(case, [case.local_particle() for _ in range(4)], scale=core)
+
+        # the same records with the packet applied after the resets must
+        # give other forces
+        step = case.steps[-1]
+        if core:
+            wrong.core_reset()
+        wrong.mode = None
+        wrong.record(*packet)
+        for record in case.model.records[step["first"]:step["end"]]:
+            wrong.record(*record)
+        if wrong.force_records == case.model.force_records:
+            raise RuntimeError(f"{case.name}: a discarded origin would not change the forces")
+
+    for _ in range(network_trials):
+        trial(False, False)
+    for _ in range(2):
+        trial(True, True)
+    case.write(root)
+
+
 def short(root, lanes):
     case = Case("short", 1111, lanes)
     preamble(case, (16, 16, 0))
@@ -450,6 +514,7 @@ CASES = {
     "net_reset": net_reset,
     "both_resets": both_resets,
     "sweep": lambda root, lanes: sweep(root, lanes, 12),
+    "reset_bounds": lambda root, lanes: reset_bounds(root, lanes, 8),
     "short": short,
 }
 

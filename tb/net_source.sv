@@ -12,6 +12,10 @@ module net_source #(
   output logic [127:0] net_in_data
 );
 
+  // Edges after a network reset at which net_in_ready is still low, the
+  // shortest handshake at any clock ratio
+  localparam int HANDSHAKE_EDGES = 8;
+
   // Records and their acceptance
   logic [128:0] records [DEPTH];
   realtime      accept_time [DEPTH];
@@ -30,6 +34,7 @@ module net_source #(
   int  accepted    = 0;
   int  gap_left    = 0;
   int  reset_edges = 0;
+  int  high_edges  = 0;
   bit  armed       = 1'b0;
   int  errors      = 0;
 
@@ -65,6 +70,7 @@ module net_source #(
     if (!net_rst_n) begin
       // the pending record goes with the reset, as for a source on the same reset
       reset_edges++;
+      high_edges = 0;
       if (reset_edges >= 2) begin
         armed = 1'b1;
         if (net_in_ready !== 1'b0)
@@ -76,8 +82,13 @@ module net_source #(
       gap_left = 0;
     end else begin
       reset_edges = 0;
+      if (high_edges <= HANDSHAKE_EDGES)
+        high_edges++;
       if (armed && $isunknown(net_in_ready))
         complain("net_in_ready is unknown");
+      if (armed && high_edges <= HANDSHAKE_EDGES && net_in_ready === 1'b1)
+        complain($sformatf("net_in_ready is high at edge %0d after the network reset, before the handshake can have ended",
+                           high_edges));
       if (net_in_valid && net_in_ready === 1'b1) begin
         accept_time[current] = $realtime;
         accepted++;

@@ -3,7 +3,6 @@
 // ----------------------------------------------------------------------------
 module pme_tb;
 
-  localparam real NET_PERIOD_NS = 1.25;
   localparam int  STEPS         = 64;
   localparam int  NONE          = -1;
   localparam int  GRIDS         = 0;
@@ -17,8 +16,10 @@ module pme_tb;
   string case_root       = "tests/cases";
   int    seed            = 1;
   real   period_ns       = 0.9375;
+  real   net_period_ns   = 1.25;
   real   net_phase_ns    = 0.3;
   real   net_shift_ns    = 0.0;
+  real   reset_skew      = 2.0;
   int    watchdog_cycles = 400000;
   bit    settings_done   = 1'b0;
 
@@ -27,7 +28,9 @@ module pme_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("net_period_ns=%f", net_period_ns));
     void'($value$plusargs("net_phase_ns=%f", net_phase_ns));
+    void'($value$plusargs("reset_skew=%f", reset_skew));
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     void'($urandom(seed));
     settings_done = 1'b1;
@@ -60,7 +63,7 @@ module pme_tb;
     forever begin
       #(edge_at - $realtime);
       net_clk = ~net_clk;
-      edge_at += NET_PERIOD_NS / 2.0 + net_shift_ns;
+      edge_at += net_period_ns / 2.0 + net_shift_ns;
       net_shift_ns = 0.0;
     end
   end
@@ -366,14 +369,26 @@ module pme_tb;
     end
   end
 
-  // The design's assertions are held off until both reset registers have
-  // been clocked, because a random start can leave them deasserted at the
-  // first edge.
+  // The design's assertions are held off until each reset has been seen low
+  // at two edges, so both reset registers are set, because a random start
+  // can leave them deasserted before that.
   initial begin : assertion_start
+    int core_low;
+    int net_low;
     $assertoff(0, dut);
+    core_low = 0;
+    net_low = 0;
     fork
-      repeat (2) @(posedge clk);
-      repeat (2) @(posedge net_clk);
+      while (core_low < 2) begin
+        @(posedge clk);
+        if (rst_n === 1'b0)
+          core_low++;
+      end
+      while (net_low < 2) begin
+        @(posedge net_clk);
+        if (net_rst_n === 1'b0)
+          net_low++;
+      end
     join
     $asserton(0, dut);
   end
@@ -386,13 +401,38 @@ module pme_tb;
     ready_after_handshake();
   endtask
 
+  // Power-up with the later reset falling skew clk cycles after the other,
+  // the network reset if skew is positive
+  task automatic skewed_resets(input int core_cycles, input int net_cycles, input real skew);
+    if (skew == 0.0) begin
+      start_resets(core_cycles, net_cycles);
+      return;
+    end
+    if (skew > 0.0) begin
+      core_left = core_cycles;
+      net_rst_n = 1'b1;
+      #(skew * period_ns);
+      net_rst_n = 1'b0;
+      net_left = net_cycles;
+    end else begin
+      net_left = net_cycles;
+      rst_n = 1'b1;
+      #(-skew * period_ns);
+      rst_n = 1'b0;
+      core_left = core_cycles;
+    end
+    while (rst_n !== 1'b1 || net_rst_n !== 1'b1)
+      @(negedge clk);
+    ready_after_handshake();
+  endtask
+
   // The handshake ends within 120 clk and 12 net_clk cycles of the last
   // reset rising, and one more network cycle is allowed for the sample.
   task automatic ready_after_handshake();
     realtime rise;
     realtime limit;
     rise = $realtime;
-    limit = rise + 120 * period_ns + 13 * NET_PERIOD_NS;
+    limit = rise + 120 * period_ns + 13 * net_period_ns;
     forever begin
       @(posedge net_clk);
       if (net_in_ready === 1'b1) begin
@@ -795,6 +835,95 @@ module pme_tb;
     finish_run();
   endtask
 
+  // Records timed against the resets. The record of a network trial is
+  // taken at the edge before the first edge that sees net_rst_n low, or at
+  // that edge itself, so the core sees the request before the record.
+  task automatic record_at_network_reset(input int s, input bit at_reset_edge);
+    expect_steps(s, s);
+    @(negedge net_clk);
+    if (net_in_ready !== 1'b1)
+      complain("net_in_ready is low before a timed record");
+    source.jump_index = first_record(s);
+    source.stop_index = end_record(s);
+    if (at_reset_edge)
+      net_request = 4;
+    @(negedge net_clk);
+    if (!at_reset_edge)
+      net_request = 4;
+    if (net_in_valid !== 1'b1 || net_in_ready !== 1'b1)
+      complain("a timed record is not taken at its edge");
+    while (net_rst_n !== 1'b0)
+      @(negedge net_clk);
+    show_reset("network");
+    while (net_rst_n !== 1'b1)
+      @(negedge net_clk);
+    ready_after_handshake();
+  endtask
+
+  // Both resets of minimum length, the core reset first seen low within the
+  // clk cycle before or after the network reset, while the record of step s
+  // waits at the head for the clear
+  task automatic both_resets_apart(input int s, input bit network_first);
+    realtime network_edge;
+    realtime core_edge;
+    expect_steps(s, s);
+    play_steps(s, s);
+    wait_records(end_record(s));
+    cycles(40);
+    @(posedge net_clk);
+    network_edge = $realtime + 3 * net_period_ns;
+    fork
+      begin
+        repeat (2) @(negedge net_clk);
+        net_request = 4;
+      end
+      forever begin
+        @(negedge clk);
+        core_edge = $realtime + 1.5 * period_ns;
+        if (network_first ? core_edge > network_edge + 0.002 && core_edge < network_edge + period_ns + 0.002
+                          : core_edge > network_edge - period_ns - 0.002 && core_edge < network_edge - 0.002) begin
+          core_request = 4;
+          break;
+        end
+        if (core_edge > network_edge + 2 * period_ns) begin
+          complain("no clk edge found for the core reset");
+          break;
+        end
+      end
+    join
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+      end
+      begin
+        wait (net_rst_n === 1'b0);
+        show_reset("both");
+        wait (net_rst_n === 1'b1);
+      end
+    join
+    ready_after_handshake();
+  endtask
+
+  task automatic run_reset_bounds();
+    load_case("reset_bounds");
+    skewed_resets(4, 4, reset_skew);
+    run_steps(0, 1);
+    wait_steps(1);
+    for (int s = 2; s < step_count - 4; s += 2) begin
+      net_shift_ns = 0.23;
+      record_at_network_reset(s, s % 4 == 0);
+      run_steps(s + 1, s + 1);
+      wait_steps(s + 1);
+    end
+    for (int s = step_count - 4; s < step_count; s += 2) begin
+      both_resets_apart(s, s == step_count - 2);
+      run_steps(s + 1, s + 1);
+      wait_steps(s + 1);
+    end
+    finish_run();
+  endtask
+
   task automatic run_random_start();
     load_case("short");
     start_resets(4, 4);
@@ -806,7 +935,7 @@ module pme_tb;
   initial begin : scenario
     wait (settings_done);
     $display("run %s, seed %0d, clk %0.4f ns, net_clk %0.4f ns from %0.3f ns", test, seed,
-             period_ns, NET_PERIOD_NS, net_phase_ns);
+             period_ns, net_period_ns, net_phase_ns);
     case (test)
       "workload":            run_workload();
       "forwarding":          run_forwarding();
@@ -819,6 +948,7 @@ module pme_tb;
       "both_resets":         run_both_resets();
       "sweep":               run_sweep();
       "random_start":        run_random_start();
+      "reset_bounds":        run_reset_bounds();
       default: begin
         complain($sformatf("unknown test %s", test));
         verdict();

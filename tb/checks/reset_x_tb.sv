@@ -3,9 +3,6 @@
 // ----------------------------------------------------------------------------
 module reset_x_tb;
 
-  localparam real CLK_NS     = 0.9375;
-  localparam real NET_CLK_NS = 1.25;
-  localparam real NET_PHASE  = 0.3;
   localparam int  CORE_RESET = 4;
   localparam int  NET_RESET  = 4;
   localparam int  CREDITS    = 8;
@@ -16,6 +13,27 @@ module reset_x_tb;
   localparam int  RUN_AFTER  = 400;
 
   // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+  // A reset with a fall time above zero is high until then, to try the skew
+  // between the resets at other clock periods.
+  real clk_ns        = 0.9375;
+  real net_clk_ns    = 1.25;
+  real net_phase_ns  = 0.3;
+  real core_fall_ns  = 0.0;
+  real net_fall_ns   = 0.0;
+  bit  settings_done = 1'b0;
+
+  initial begin
+    void'($value$plusargs("clk_ns=%f", clk_ns));
+    void'($value$plusargs("net_clk_ns=%f", net_clk_ns));
+    void'($value$plusargs("net_phase_ns=%f", net_phase_ns));
+    void'($value$plusargs("core_fall_ns=%f", core_fall_ns));
+    void'($value$plusargs("net_fall_ns=%f", net_fall_ns));
+    settings_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
   logic clk       = 1'b0;
@@ -23,31 +41,51 @@ module reset_x_tb;
   logic rst_n     = 1'b0;
   logic net_rst_n = 1'b0;
 
-  always #(CLK_NS / 2.0) clk = ~clk;
+  initial begin
+    wait (settings_done);
+    forever #(clk_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
-    #(NET_PHASE);
-    forever #(NET_CLK_NS / 2.0) net_clk = ~net_clk;
+    wait (settings_done);
+    #(net_phase_ns);
+    forever #(net_clk_ns / 2.0) net_clk = ~net_clk;
+  end
+
+  initial begin
+    wait (settings_done);
+    if (core_fall_ns > 0.0)
+      rst_n = 1'b1;
+    if (net_fall_ns > 0.0)
+      net_rst_n = 1'b1;
+    fork
+      if (core_fall_ns > 0.0) #(core_fall_ns) rst_n = 1'b0;
+      if (net_fall_ns > 0.0) #(net_fall_ns) net_rst_n = 1'b0;
+    join
   end
 
   // Each reset is released after its minimum length of its own clock
   int clk_edges = 0;
   int net_edges = 0;
-  always @(posedge clk) clk_edges++;
-  always @(posedge net_clk) net_edges++;
+  always @(posedge clk) if (rst_n === 1'b0) clk_edges++;
+  always @(posedge net_clk) if (net_rst_n === 1'b0) net_edges++;
 
+  bit core_released = 1'b0;
   initial begin
     wait (clk_edges == CORE_RESET);
     @(negedge clk);
     rst_n = 1'b1;
+    core_released = 1'b1;
   end
 
   realtime net_release;
+  bit      net_released = 1'b0;
   initial begin
     wait (net_edges == NET_RESET);
     @(negedge net_clk);
     net_rst_n = 1'b1;
     net_release = $realtime;
+    net_released = 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -143,11 +181,11 @@ module reset_x_tb;
   // Verdict
   // --------------------------------------------------------------------------
   initial begin
-    wait (net_rst_n === 1'b1 && rst_n === 1'b1);
-    #(READY_CLK * CLK_NS + READY_NET * NET_CLK_NS);
+    wait (core_released && net_released);
+    #(READY_CLK * clk_ns + READY_NET * net_clk_ns);
     if (!ready)
       complain("net_in_ready has not risen within 120 clk and 12 net_clk cycles of the reset");
-    #(RUN_AFTER * CLK_NS);
+    #(RUN_AFTER * clk_ns);
     if (credits != CREDITS)
       complain($sformatf("%0d receive credits returned, not %0d", credits, CREDITS));
     $display("RESET SAMPLES %0d CREDITS %0d READY_NS %0.3f ERRORS %0d", samples, credits,
