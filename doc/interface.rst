@@ -250,6 +250,9 @@ receipt.
 6 Resets
 ========
 
+6.1 Lengths and effects
+-----------------------
+
 Each reset is synchronous and active low, and clears its own domain. The
 minimum lengths below cover the port register and the reset fan-out register
 of each domain.
@@ -285,7 +288,9 @@ the lanes finish without writing its force, and returns to the state with no
 mode applied. A transform that is running completes unchanged.
 ``net_in_ready`` and ``net_out_valid`` stay low from the first edge at which
 ``net_rst_n`` is seen low until the handshake has ended, which takes at most
-120 clk cycles plus 12 net_clk cycles after ``net_rst_n`` rises.
+120 clk cycles plus 12 net_clk cycles after ``net_rst_n`` rises. At any
+clock ratio, ``net_in_ready`` is still low at each of the first 8 edges at
+which ``net_rst_n`` is seen high.
 
 Both resets together clear both domains. The handshake then completes while
 ``rst_n`` is still low or after it rises, and the bound above counts from the
@@ -296,11 +301,67 @@ then known from the first cycle after the minimum lengths.
 
 A transfer can still take place at the first edge at which a reset is sampled
 low, because the port registers load their reset values at that edge. None
-takes place after it. A network reset that meets a running transform leaves
-the mode at transform, so the next configuration packet waits for the
+takes place after it. A record taken at the first edge at which ``net_rst_n``
+is seen low, or at the edge before it, is discarded with the input FIFO,
+because the request reaches the core no later than the record. A record taken
+earlier may still be applied. A network reset that meets a running transform
+leaves the mode at transform, so the next configuration packet waits for the
 transform to end. The input FIFO and the force FIFO hold 8 records each, so
 up to 8 records are accepted during a core reset alone, and up to 8 forces
 plus the one in the output register still leave after it.
+
+6.2 Clock ratio
+---------------
+
+The rules of section 6.1 hold while the ``net_clk`` period N lies between 1.25
+and 2 times the ``clk`` period T. At the present T of 937.5 ps that is 1,172 ps
+to 1,875 ps, and the present N of 1,250 ps is a ratio of 1.33. Each limit
+compares a path counted in cycles of one clock with a path counted in cycles
+of the other. Every synchronizer in the block has two stages. The conditions
+are listed below.
+
+.. table:: Conditions on the clock ratio
+
+   ==================================================  ===============  ==============
+   Condition                                           Requirement      Ratio N/T
+   ==================================================  ===============  ==============
+   An acknowledge left from an earlier request has     3 T < 4 N        above 0.75
+   fallen before the network side first reads it
+   At power-up with the network reset falling last,    2 T + N <= 4 T   at most 2
+   the core sees the request before its reset ends
+   At power-up with the core reset falling last, the   5 T <= 4 N       at least 1.25
+   acknowledge is known before it is first read
+   FIFO pointers, fill levels and ``net_in_ready``     none             any
+   ==================================================  ===============  ==============
+
+The request is held for at least 6 net_clk cycles, the 4 of the minimum
+network reset and 2 more until the reset register falls. The network side
+then first reads the acknowledge that its synchronizer took at the fourth
+edge after the request rose. If the core saw the earlier request fall, it
+drops that acknowledge at most 3 clk cycles after the new request rises, 2
+for the request synchronizer and 1 for the acknowledge register. If it never
+saw the fall, its pointers stayed cleared and the acknowledge is valid.
+
+At power-up no register holds a known value, and the resets may fall up to 2
+clk cycles apart. When the network reset falls last, the first edge that sees
+it low can come up to 2 T + N after the first clk edge that sees the core
+reset low. The request synchronizer must take the request by the fourth clk
+edge after that one, so that the core is held from the fifth, where the core
+reset register falls. When the core reset falls last, its first edge seen low
+can come 3 T after the network reset's. The acknowledge register is known
+from the second clk edge after that, and it must be known before the fourth
+net_clk edge, at which the synchronizer takes the value that the network side
+first reads.
+
+The FIFOs set no limit. Each pointer crosses in Gray code, and each side
+computes its fill level from a late copy of the other side's pointer, which
+can only hide space or records. ``net_in_ready`` counts the record in the port
+register and the one that may be taken at the same edge, and the sequencer
+reserves a force FIFO place for every gather particle in the lanes, so the
+depth of 8 limits only the throughput. The remaining figures of section 6.1
+hold at any ratio. The core sees the request within 3 clk cycles, the bound
+on the length of the handshake counts each clock's own cycles, and the 8 edges
+before ``net_in_ready`` rises hold even with no delay in the core.
 
 7 Scan
 ======
