@@ -8,5 +8,5 @@
 set pnr_cts_args {-max_skew 20}
 
 # Latencies set on the macros' clock pins are built as skew, so each macro
-# is clocked ahead of its registers by that much, also below a unit gate.
-lappend pnr_cts_args -latency_as_skew -max_sink_slew 45
+# is clocked ahead of its registers by that much, also below a unit gate
+lappend pnr_cts_args -latency_as_skew
