@@ -544,10 +544,13 @@ its wires estimated on M5. Every macro is clocked 50 ps ahead of the
 registers that it talks to, at SS. This eases the macros' 50 ps hold and
 gives the read path the same margin. The lead is given to the tree builder
 as a latency of -50 ps on each macro's clock pin, which it builds as skew,
-also for the macros below a unit gate, and the latency is removed once the
-tree stands. At FF the lead shrinks, and hold into the macros is checked
-there at every stage. ``net_clk`` has a small tree of its own near the
-north edge.
+and the latency is removed once the tree stands. A macro below a unit gate
+lies up to 100 um from the gate, further than the gate's own registers, so
+a BUFx4 delay buffer is put between each such gate and its registers, with
+the macros ahead of it. The tree builder then feeds the gate earlier, and
+reaches the macros early without delaying every register of the unit. At
+FF the lead shrinks, and hold into the macros is checked there at every
+stage. ``net_clk`` has a small tree of its own near the north edge.
 
 Each large unit takes ``clk`` through a unit gate, and the register gates of
 the unit hang below it. A unit gate is open during ``core_reset`` and while

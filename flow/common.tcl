@@ -79,13 +79,16 @@ proc center_of {inst} {
                [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# The scan enable tree is built by hand and stays as built
+# The scan enable tree and the unit clock delays are built by hand and
+# stay as built
 proc keep_hand_built {} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[string match scan_en_tree_* $name]} {
       set_dont_touch $name
       set_dont_touch [[[$inst findITerm Y] getNet] getName]
+    } elseif {[string match unit_clock_delay_* $name]} {
+      set_dont_touch $name
     }
   }
 

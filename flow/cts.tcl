@@ -47,25 +47,95 @@ foreach {name x y} $cts(unit_gates) {
 detailed_placement
 
 # ============================================================================
+# Macro clocks
+# ============================================================================
+
+# Every macro is clocked 50 ps ahead of the registers it talks to, which
+# eases its hold and gives its read path the same margin. The source of a
+# macro's clock is the port or the unit gate above it.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "no driver on clock net [$net getName]"
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list port [$driver getName]]
+    }
+    set inst [$driver getInst]
+    set gate_output [$inst findITerm GCLK]
+    if {$gate_output ne "NULL" && $gate_output ne ""} {
+      return [list gate [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock source found for net [$net getName]"
+}
+
+set macros [macro_instances]
+array set macro_source {}
+set macro_pins {}
+foreach inst $macros {
+  set pin [$inst findITerm $cts(macro_pin)]
+  set macro_source([$inst getName]) [clock_source [$pin getNet]]
+  lappend macro_pins [plain_name $inst]/$cts(macro_pin)
+}
+
+# A macro below a unit gate lies up to 100 um from the gate, further than
+# the gate's registers, so its wire takes longer than their subtree. A
+# delay buffer is put between each such gate and its registers, with the
+# macros left ahead of it, and the tree builder feeds the gate that much
+# earlier.
+set delayed_gates {}
+foreach inst $macros {
+  lassign $macro_source([$inst getName]) kind name
+  if {$kind eq "gate" && [lsearch -exact $delayed_gates $name] < 0} {
+    lappend delayed_gates $name
+  }
+}
+set index 0
+foreach name $delayed_gates {
+  set gate [[block] findInst $name]
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach load [net_loads $output] {
+    if {![string match fakeram* [[[$load getInst] getMaster] getName]]} {
+      lappend loads $load
+    }
+  }
+  set delay_name unit_clock_delay_$index
+  incr index
+  set delay [new_inst $cts(unit_delay_buffer) $delay_name]
+  set delayed [new_net $delay_name]
+  [$delay findITerm A] connect $output
+  [$delay findITerm Y] connect $delayed
+  foreach load $loads {
+    $load disconnect
+    $load connect $delayed
+  }
+  lassign [center_of $gate] x y
+  $delay setLocation [to_dbu $x] [to_dbu $y]
+  $delay setPlacementStatus PLACED
+  set_dont_touch $delay_name
+}
+detailed_placement
+
+# ============================================================================
 # Trees
 # ============================================================================
 
-# Every macro is clocked ahead of the registers it talks to, which eases
-# its hold and gives its read path the same margin. The lead is set as a
-# latency on the macro's clock pin, which the tree builder turns into
-# skew and which is taken off again once the tree stands.
-set macros [macro_instances]
-set macro_pins {}
-foreach inst $macros {
-  lappend macro_pins [plain_name $inst]/$cts(macro_pin)
-}
+# The lead is set as a latency on each macro's clock pin, which the tree
+# builder builds as skew, and is taken off once the tree stands
 set_clock_latency -$cts(macro_lead) [get_pins $macro_pins]
-
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable {*}$pnr_cts_args
 unset_clock_latency [get_pins $macro_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ============================================================================
+# Macro leads
+# ============================================================================
 
 proc arrival {pin_name} {
   set value [get_property [get_pins $pin_name] arrival_max_rise]
@@ -92,7 +162,7 @@ proc mean_register_arrival {clock} {
 
 set register_mean [mean_register_arrival $scan(core_clock)]
 set record [open [report_file cts.macros] w]
-puts $record [format "register mean arrival %.1f ps, macro lead wanted %.1f ps" $register_mean $cts(macro_lead)]
+puts $record [format "register mean arrival %.1f ps, lead wanted %.1f ps" $register_mean $cts(macro_lead)]
 puts $record [format "%-60s %10s %10s" pin arrival lead]
 foreach pin $macro_pins {
   puts $record [format "%-60s %10.1f %10.1f" $pin [arrival $pin] [expr {$register_mean - [arrival $pin]}]]

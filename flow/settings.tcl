@@ -152,12 +152,13 @@ set place(pin_inset)        3.0       ;# um from the pin into the core
 # Clock tree
 # ============================================================================
 
-set cts(buffers)       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set cts(root_buffer)   BUFx12f_ASAP7_75t_R
-set cts(wire_layer)    M5
-set cts(macro_pin)     clk
-set cts(macro_lead)    50        ;# ps, macros clocked ahead of the registers
-set cts(unit_gate_cell) ICGx4_ASAP7_75t_R
+set cts(buffers)           {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts(root_buffer)       BUFx12f_ASAP7_75t_R
+set cts(wire_layer)        M5
+set cts(macro_pin)         clk
+set cts(macro_lead)        50        ;# ps, macros clocked ahead of the registers
+set cts(unit_gate_cell)    ICGx4_ASAP7_75t_R
+set cts(unit_delay_buffer) BUFx4_ASAP7_75t_R
 
 # Unit clock gates at the mean of their sinks (um)
 set cts(unit_gates) {
