@@ -45,6 +45,7 @@ step cell-cases   make check-cells-cases
 mkdir -p build/signoff
 step lib          make lib
 step signoff-function signoff_step build/signoff/ci --only lock,design,bench,coverage,mutants
+step bench-lanes  make bench-lanes
 
 # Flow through global placement
 step flow         make ci-flow
