@@ -151,13 +151,15 @@ ci-flow: $(CI_FLOW_TARGETS)
 ci:
 	scripts/ci.sh
 
-# Rebuild to GDS, run the own checks, then the whole sign-off
+# Rebuild to GDS, run the own checks and the clock report, then the whole
+# sign-off, whose figures are recorded in runs/signoff.csv
 SIGNOFF_JOBS := 4
 
 signoff: layout
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --out build/signoff/pme || status=1; \
+	$(MAKE) clock-report || status=1; \
+	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/pme || status=1; \
 	exit $$status
 
 clean:
