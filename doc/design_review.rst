@@ -18,8 +18,8 @@ of the top-level testbench (``+test=NAME``); run records are in runs/.
    R1    serious   A mode packet behind the last particle was applied while     A packet waits until the current phase has finished, and          ``ordering``
                    that particle's writes were in flight, the gather packet     particles are admitted only in a spread or gather phase after
                    during the transform, and particles during the clear         its clear (interface section 4.2)
-   R2    serious   A network reset alone cleared a Gray pointer that the        Both FIFOs belong to the network reset and are emptied through   ``net_reset``, ``sweep``,      
-                   core side was sampling, and a core reset alone let           a four-phase handshake; a core reset keeps their contents          ``core_reset``
+   R2    serious   A network reset alone cleared a Gray pointer that the        Both FIFOs belong to the network reset and are emptied through   ``net_reset``, ``sweep``, ``reset_bounds``
+                   core side was sampling, and a core reset alone let           a four-phase handshake; a core reset keeps their contents        ``core_reset`` (run 011)
                    records in and then flushed them                             (plan section 6)
    R3    serious   A core reset alone during the k-space pass left the credit   The engine's end of the link is reset by the same ``rst_n``;     ``core_reset``
                    counts of the two ends apart                                 the block ignores the link while in reset (interface 5.1)
@@ -31,12 +31,14 @@ of the top-level testbench (``+test=NAME``); run records are in runs/.
                    rate                                                                                                                           per cycle)
    R7    minor     Shift-mode setup uncertainty was given as 3% of the          Uncertainty is set per mode                                       sign-off ``sdc`` check in shift mode
                    functional period
-   R8    minor     Spline and force rates held four lanes at 32 cycles          One particle per 64/LANES_PER_GRID cycles                         bench elaborated at each legal value
-   R9    minor     Four lanes made the forwarding mux three-input               The matching saved word is selected a cycle ahead                ``forwarding`` at four lanes
+   R8    minor     Spline and force rates held four lanes at 32 cycles          One particle per 64/LANES_PER_GRID cycles                        ``make bench-lanes``, every run at 1, 2
+                                                                                                                                                 and 4 lanes (run 012)
+   R9    minor     Four lanes made the forwarding mux three-input               The matching saved word is selected a cycle ahead                ``forwarding`` at four lanes (run 012)
    R10   minor     SLVT clock gates have no ff or latch group and were kept     Sequential cells are matched on all four Liberty groups          withdrawn-cell check on a bad netlist
    R11   minor     The die estimate left too little room for the cells          The die is sized from the first synthesis                         first floorplan (runs/)
    R12   minor     Macro access time was stated without its derate              218 ps from Liberty, 240 ps with the 10% derate                   plan section 10
-   R13   minor     Macro hold at FF has about 10 ps of margin                   Hold into the macros is reported at FF after the clock tree       clock-tree run (runs/)
+   R13   minor     Macro hold at FF has about 10 ps of margin                   Hold into the macros is reported at FF after the clock tree      clock report at SS and FF, ``make
+                                                                                                                                                 clock-report`` (run 014)
    C1    serious   Gathering grid B with its own offset weights after the       Gather uses grid A's footprint, weights and derivatives on both   model test against a direct Ewald sum
                    phase factor evaluates the field half a cell off             grids (plan section 3.2)
    C2    serious   After a core reset alone during spread the input FIFO        After a core reset particles are discarded and transform and     ``core_reset``
