@@ -72,7 +72,7 @@ proc register_cells {pins} {
   return [lsort -unique $cells]
 }
 
-puts $out "Clock report, corner [string toupper $corner], mode func"
+puts $out "Clock report, corner [string toupper $corner], mode func, written by flow/clock_report.tcl (make clock-report)"
 puts $out "layout $def"
 puts $out "parasitics $spef"
 puts $out "times in ps, rising edges, propagated clocks"
