@@ -30,8 +30,11 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off PASS
    010   a8ff381     synthesis      -          -         -        -         -      -           107,076 /
                      (2 settings)                                                              107,149
+   011   2618da9     bench and      -          -         -        -         -      -           -
+                     mutants
    012   9aa5bd5     bench at 1,    -          -         -        -         -      -           -
                      2 and 4 lanes
+   014   840b0fa     routed, ECO    +14.4      0         +11.1    179       -      -           107,430
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -55,4 +58,6 @@ figures after repair, at SS for setup and at FF for hold.
 * 008_fixes_signoff.rst: reset, clock gating, grid and GDS fixes, and the port skew they left
 * 009_signoff.rst: chain ends near the register mean, and the whole sign-off that passed
 * 010_cell_count.rst: synthesis settings tried against the cell ceiling
+* 011_link_tests.rst: tests that catch the two surviving link mutants, and the clock ratio range
 * 012_lane_order.rst: the order of the gather sums at each lane count, and the bench at 1, 2 and 4 lanes
+* 014_clock_structure.rst: unit gates placed by the flow, and the macros' lead below every gate
