@@ -136,6 +136,7 @@ check-cells-cases:
 CI_FLOW_TARGETS := lib synth equiv counts check-cells check-cells-cases
 
 -include flow/layout.mk
+include flow/views.mk
 
 # Own checks of netlists; they use the layout's variables
 include checks.mk
@@ -151,13 +152,15 @@ ci-flow: $(CI_FLOW_TARGETS)
 ci:
 	scripts/ci.sh
 
-# Rebuild to GDS, run the own checks and the clock report, then the whole
-# sign-off, whose figures are recorded in runs/signoff.csv
+# Rebuild to GDS and the views, run the own checks, the view check and the
+# clock report, then the whole sign-off, whose figures are recorded in
+# runs/signoff.csv
 SIGNOFF_JOBS := 4
 
-signoff: layout
+signoff: layout views
 	status=0; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) clock-report || status=1; \
 	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/pme || status=1; \
 	exit $$status

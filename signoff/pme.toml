@@ -151,3 +151,15 @@ output_ns = [0.375, 0.375]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ============================================================================
+# Hand-off views, committed and rebuilt by make views
+# ============================================================================
+
+[[rebuilt]]
+committed = "views/pme.lef"
+built     = "build/views/pme.lef"
+
+[[rebuilt]]
+committed = "views/pme_*.lib"
+built     = "build/views/pme_*.lib"
