@@ -106,6 +106,18 @@ put_pair [role particle 0] [role particle 1] $buffer_x [expr {$die_h - $wide_h}]
 cut_rows -endcap_master $floorplan(tap_cell) \
   -halo_width_x $floorplan(halo_x) -halo_width_y $floorplan(halo_y) \
   -row_min_width $floorplan(min_row)
+
+# The outer rail of a row on the north or south edge is centred on the die
+# edge, so half of it and the grid's via stacks onto it would lie outside
+# the die. Those rows are removed, which keeps the outer rails one row in.
+set die [[block] getDieArea]
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 tapcell -distance $floorplan(tap_distance) \
   -tapcell_master $floorplan(tap_cell) -endcap_master $floorplan(tap_cell) \
   -halo_width_x $floorplan(halo_x) -halo_width_y $floorplan(halo_y)

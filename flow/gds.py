@@ -107,6 +107,32 @@ print(f"gds: {trimmed} SRAM supply rail shapes trimmed")
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, first {sorted(missing)[:5]}")
 
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The merged cells bring shapes that the DEF does not show, so the die is
+# checked once more on the merged layout
+with open(def_file) as handle:
+    head = handle.read(1 << 16)
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+corners = [float(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", head).groups()]
+die = db.DBox(*corners)
+passing = []
+for index in layout.layer_indexes():
+    extent = top.bbox_per_layer(index)
+    if extent.empty():
+        continue
+    extent = extent.to_dtype(layout.dbu)
+    if not (die.contains(extent.p1) and die.contains(extent.p2)):
+        passing.append(f"{layout.get_info(index)} {extent}")
+if passing:
+    for line in passing:
+        print(f"gds: layer {line} passes the die {die}")
+    sys.exit(f"gds: {len(passing)} layers reach past the die")
+print(f"gds: every layer lies inside the die {die}")
+
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
 layout.write(out_file, save_options)

@@ -10,7 +10,7 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-CHECKS = ("die", "utilization", "macros", "keepouts", "pins", "chains", "layers")
+CHECKS = ("die", "utilization", "macros", "keepouts", "pins", "chains", "layers", "outline")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^(SDF|DFF)")
 ROW_HEIGHT = 0.27
@@ -157,6 +157,48 @@ def read_lefs(paths):
     return masters
 
 
+class Tech:
+    def __init__(self):
+        self.widths = {}
+        self.vias = {}
+
+
+def read_tech(paths):
+    """Default wire widths of the routing layers and the extent of each fixed via, in um."""
+    tech = Tech()
+    for path in paths:
+        layer, via, kind = None, None, ""
+        for raw in Path(path).read_text().splitlines():
+            words = raw.split("#")[0].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and via is None and len(words) == 2:
+                layer, kind = words[1], ""
+            elif words[0] == "TYPE" and layer:
+                kind = words[1]
+            elif words[0] == "WIDTH" and layer and kind == "ROUTING" and layer not in tech.widths:
+                tech.widths[layer] = float(words[1])
+            elif words[0] == "VIA" and len(words) >= 2:
+                via, layer = words[1], None
+                tech.vias[via] = None
+            elif via and words[0] == "RECT":
+                box = [float(value) for value in words[1:5]]
+                tech.vias[via] = union(tech.vias[via], (min(box[0], box[2]), min(box[1], box[3]),
+                                                        max(box[0], box[2]), max(box[1], box[3])))
+            elif words[0] == "END" and len(words) > 1 and (words[1] == via or words[1] == layer):
+                via, layer = None, None
+            elif words[0] == "MACRO":
+                break
+    tech.vias = {name: box for name, box in tech.vias.items() if box is not None}
+    return tech
+
+
+def union(a, b):
+    if a is None:
+        return b
+    return (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
+
+
 class Layout:
     def __init__(self):
         self.units = 1000.0
@@ -167,6 +209,9 @@ class Layout:
         self.nets = {}
         self.special_layers = set()
         self.wire_layers = set()
+        self.vias = {}
+        self.half_widths = {}
+        self.outside = []
 
 
 STATEMENT_END = re.compile(r";\s*$")
@@ -190,7 +235,8 @@ def statements(lines):
         raise CheckError("def: file ends inside a statement")
 
 
-def read_def(path):
+def read_def(path, tech=None):
+    """Reads a DEF. With a Tech, every drawn shape outside the die is also kept."""
     layout = Layout()
     section = None
     with open(path) as handle:
@@ -214,6 +260,11 @@ def read_def(path):
                     layout.rows.append((x, y, x + count * step))
                 elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = head
+                elif head in ("VIAS", "NONDEFAULTRULES", "FILLS") and tech is not None:
+                    section = head
+                    if head == "NONDEFAULTRULES":
+                        layout.half_widths = {layer: width * layout.units / 2
+                                              for layer, width in tech.widths.items()}
                 elif head in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TRACKS",
                               "GCELLGRID", "VIAS", "END", "PROPERTYDEFINITIONS", "NONDEFAULTRULES",
                               "BLOCKAGES", "REGIONS", "GROUPS", "FILLS"):
@@ -232,15 +283,241 @@ def read_def(path):
                 read_component(layout, words)
             elif section == "PINS":
                 read_pin(layout, words)
+                if tech is not None:
+                    pin_shapes(layout, words)
             elif section == "NETS":
                 read_net(layout, words)
+                if tech is not None:
+                    wiring(layout, tech, words, special=False)
             elif section == "SPECIALNETS":
                 for index, word in enumerate(words):
                     if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
                         layout.special_layers.add(words[index + 1])
+                if tech is not None:
+                    wiring(layout, tech, words, special=True)
+            elif section == "VIAS":
+                read_via(layout, words)
+            elif section == "NONDEFAULTRULES":
+                for index, word in enumerate(words[:-2]):
+                    if word == "LAYER" and words[index + 2] == "WIDTH":
+                        half = float(words[index + 3]) / 2
+                        layout.half_widths[words[index + 1]] = max(
+                            half, layout.half_widths.get(words[index + 1], 0.0))
+            elif section == "FILLS":
+                for index, word in enumerate(words):
+                    if word == "LAYER":
+                        layer = words[index + 1]
+                    elif word == "RECT":
+                        x0, y0, x1, y1 = (float(v) for v in points(words, index + 1, 2, flat=True))
+                        outside(layout, "fill", "fill", layer, (x0, y0, x1, y1))
     if layout.die is None:
         raise CheckError("def: no DIEAREA")
     return layout
+
+
+# ============================================================================
+# Shapes outside the die
+# ============================================================================
+
+ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "E": (0, -1, 1, 0), "W": (0, 1, -1, 0),
+              "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0), "FW": (0, -1, -1, 0)}
+ROUTE_KEYS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW", "SHIELD")
+
+
+def turned(box, orient):
+    a, b, c, d = ORIENTATIONS.get(orient, ORIENTATIONS["N"])
+    xs = [a * x + b * y for x in (box[0], box[2]) for y in (box[1], box[3])]
+    ys = [c * x + d * y for x in (box[0], box[2]) for y in (box[1], box[3])]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def points(words, index, count, flat=False):
+    """Numbers of the next count bracketed points from index."""
+    values = []
+    while len(values) < 2 * count:
+        if words[index] == "(":
+            values.extend(words[index + 1:index + 3])
+            index += 3
+            while words[index] != ")":
+                index += 1
+        index += 1
+    return values if flat else [(float(values[i]), float(values[i + 1])) for i in range(0, len(values), 2)]
+
+
+def outside(layout, kind, owner, layer, box):
+    x0, y0, x1, y1 = (value * layout.units for value in layout.die)
+    past = max(x0 - box[0], y0 - box[1], box[2] - x1, box[3] - y1)
+    if past > 0.5:
+        sides = [side for side, beyond in (("west", x0 - box[0]), ("south", y0 - box[1]),
+                                           ("east", box[2] - x1), ("north", box[3] - y1))
+                 if beyond > 0.5]
+        layout.outside.append((kind, owner, layer, "/".join(sides), past / layout.units,
+                               ((box[0] + box[2]) / 2 / layout.units, (box[1] + box[3]) / 2 / layout.units)))
+
+
+def read_via(layout, words):
+    """Extent of a via of the VIAS section, from its rectangles or its generating rule."""
+    name, box, rule = words[1], None, {}
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "RECT":
+            corners = points(words, index + 2, 2)
+            box = union(box, (min(corners[0][0], corners[1][0]), min(corners[0][1], corners[1][1]),
+                              max(corners[0][0], corners[1][0]), max(corners[0][1], corners[1][1])))
+        elif word == "POLYGON":
+            end = words.index("+", index) if "+" in words[index:] else len(words) - 1
+            corners = [(float(words[i + 1]), float(words[i + 2])) for i in range(index, end)
+                       if words[i] == "(" and words[i + 2] != "*"]
+            box = union(box, (min(c[0] for c in corners), min(c[1] for c in corners),
+                              max(c[0] for c in corners), max(c[1] for c in corners)))
+        elif word in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN"):
+            rule[word] = [float(v) for v in words[index + 1:index + 3]]
+        elif word in ("ENCLOSURE", "OFFSET"):
+            rule[word] = [float(v) for v in words[index + 1:index + 5]]
+        index += 1
+    if "CUTSIZE" in rule:
+        rows, columns = rule.get("ROWCOL", [1, 1])
+        cut_w, cut_h = rule["CUTSIZE"]
+        space_x, space_y = rule.get("CUTSPACING", [0, 0])
+        width = columns * cut_w + (columns - 1) * space_x
+        height = rows * cut_h + (rows - 1) * space_y
+        origin_x, origin_y = rule.get("ORIGIN", [0, 0])
+        enclosure = rule.get("ENCLOSURE", [0, 0, 0, 0])
+        offset = rule.get("OFFSET", [0, 0, 0, 0])
+        for enclose_x, enclose_y, shift_x, shift_y in ((0, 0, 0, 0),
+                                                       (enclosure[0], enclosure[1], offset[0], offset[1]),
+                                                       (enclosure[2], enclosure[3], offset[2], offset[3])):
+            half_w, half_h = width / 2 + enclose_x, height / 2 + enclose_y
+            centre_x, centre_y = origin_x + shift_x, origin_y + shift_y
+            box = union(box, (centre_x - half_w, centre_y - half_h, centre_x + half_w, centre_y + half_h))
+    if box is not None:
+        layout.vias[name] = box
+
+
+def via_box(layout, tech, name, orient, x, y):
+    box = layout.vias.get(name)
+    if box is None:
+        lef = tech.vias.get(name)
+        if lef is None:
+            raise CheckError(f"def: via {name} is neither in the DEF nor in the LEF")
+        box = tuple(value * layout.units for value in lef)
+    box = turned(box, orient)
+    return (x + box[0], y + box[1], x + box[2], y + box[3])
+
+
+def pin_shapes(layout, words):
+    """Each port's shapes are placed by the PLACED or FIXED that ends it."""
+    name = unescape(words[1])
+    shapes = []
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "LAYER":
+            layer = words[index + 1]
+            corners = points(words, index + 2, 2)
+            shapes.append((layer, (min(corners[0][0], corners[1][0]), min(corners[0][1], corners[1][1]),
+                                   max(corners[0][0], corners[1][0]), max(corners[0][1], corners[1][1]))))
+        elif word == "POLYGON":
+            layer = words[index + 1]
+            end = index + 2
+            while end < len(words) and words[end] not in ("+", ";"):
+                end += 1
+            corners = [(float(words[i + 1]), float(words[i + 2])) for i in range(index + 2, end)
+                       if words[i] == "("]
+            shapes.append((layer, (min(c[0] for c in corners), min(c[1] for c in corners),
+                                   max(c[0] for c in corners), max(c[1] for c in corners))))
+        elif word in ("PLACED", "FIXED", "COVER"):
+            (x, y), = points(words, index + 1, 1)
+            orient = words[words.index(")", index + 1) + 1]
+            for layer, box in shapes:
+                box = turned(box, orient)
+                outside(layout, "pin", name, layer, (x + box[0], y + box[1], x + box[2], y + box[3]))
+            shapes = []
+        index += 1
+
+
+def wiring(layout, tech, words, special):
+    """Boxes of every wire, patch and via of one NETS or SPECIALNETS statement."""
+    owner = unescape(words[1])
+    kind = "special wire" if special else "wire"
+    index = 2
+    count = len(words)
+    while index < count:
+        word = words[index]
+        if word == "+" and index + 1 < count and words[index + 1] in ("RECT", "POLYGON") and special:
+            layer = words[index + 2]
+            if words[index + 1] == "RECT":
+                corners = points(words, index + 3, 2)
+            else:
+                end = index + 3
+                while end < count and words[end] not in ("+", ";"):
+                    end += 1
+                corners = [(float(words[i + 1]), float(words[i + 2])) for i in range(index + 3, end)
+                           if words[i] == "("]
+            outside(layout, kind, owner, layer, (min(c[0] for c in corners), min(c[1] for c in corners),
+                                                 max(c[0] for c in corners), max(c[1] for c in corners)))
+            index += 3
+            continue
+        if word not in ROUTE_KEYS:
+            index += 1
+            continue
+        index += 1
+        if word == "SHIELD":
+            index += 1
+        layer = words[index]
+        index += 1
+        if special:
+            half = float(words[index]) / 2
+            index += 1
+        else:
+            half = layout.half_widths.get(layer, tech.widths.get(layer, 0.0) * layout.units / 2)
+        previous = None
+        while index < count and words[index] not in ("NEW", ";") and not (
+                words[index] == "+" and index + 1 < count and words[index + 1] not in ("SHAPE", "MASK", "STYLE")):
+            token = words[index]
+            if token == "+":
+                index += 3
+            elif token in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+            elif token == "TAPER":
+                index += 1
+            elif token == "(":
+                close = words.index(")", index)
+                values = words[index + 1:close]
+                x = previous[0] if values[0] == "*" else float(values[0])
+                y = previous[1] if values[1] == "*" else float(values[1])
+                extension = float(values[2]) if len(values) > 2 else (0.0 if special else half)
+                if previous is not None:
+                    along = (extension, previous[2])
+                    if previous[0] == x:
+                        low, high = sorted((previous[1], y))
+                        box = (x - half, low - max(along), x + half, high + max(along))
+                    else:
+                        low, high = sorted((previous[0], x))
+                        box = (low - max(along), y - half, high + max(along), y + half)
+                    outside(layout, kind, owner, layer, box)
+                previous = (x, y, extension)
+                index = close + 1
+            elif token == "RECT":
+                offsets = [float(v) for v in words[index + 2:index + 6]]
+                outside(layout, kind, owner, layer, (previous[0] + offsets[0], previous[1] + offsets[1],
+                                                     previous[0] + offsets[2], previous[1] + offsets[3]))
+                index += 7
+            elif token == "VIRTUAL":
+                close = words.index(")", index)
+                values = words[index + 2:close]
+                previous = (previous[0] if values[0] == "*" else float(values[0]),
+                            previous[1] if values[1] == "*" else float(values[1]), 0.0)
+                index = close + 1
+            else:
+                orient = "N"
+                if index + 1 < count and words[index + 1] in ORIENTATIONS:
+                    orient = words[index + 1]
+                    index += 1
+                outside(layout, "via", owner, token, via_box(layout, tech, token, orient,
+                                                             previous[0], previous[1]))
+                index += 1
 
 
 def read_component(layout, words):
@@ -751,6 +1028,39 @@ def trace_back_to_net(layout, masters, pin_net, driver, net, target):
     return False
 
 
+def check_outline(report, layouts, masters):
+    """Cells, pins, wires and vias of each DEF lie inside its die."""
+    for label, layout in layouts:
+        x0, y0, x1, y1 = layout.die
+        faults = list(layout.outside)
+        for name, component in layout.components.items():
+            if component["place"] is None:
+                continue
+            box = box_of(layout, masters, name)
+            past = max(x0 - box[0], y0 - box[1], box[2] - x1, box[3] - y1)
+            if past > 0.5 / layout.units:
+                sides = [side for side, beyond in (("west", x0 - box[0]), ("south", y0 - box[1]),
+                                                   ("east", box[2] - x1), ("north", box[3] - y1))
+                         if beyond > 0.5 / layout.units]
+                faults.append(("cell", name, component["master"], "/".join(sides), past,
+                               ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)))
+        groups = defaultdict(list)
+        for kind, owner, layer, sides, past, centre in faults:
+            groups[(kind, owner if kind != "cell" else "", layer, sides)].append((past, centre))
+        for (kind, owner, layer, sides), found in sorted(groups.items()):
+            past, centre = max(found)
+            if kind == "cell":
+                what = f"{layer} cell"
+            elif kind == "via":
+                what = f"via {layer} of {owner}"
+            else:
+                what = f"{kind} of {owner} on {layer}"
+            shapes = "1 shape" if len(found) == 1 else f"{len(found)} shapes"
+            report.fail("outline", f"{label}: {what} passes the {sides} edge by {1000 * past:.0f} nm "
+                                   f"({shapes}, the farthest at {centre[0]:.3f} {centre[1]:.3f})")
+        report.note(f"{label}: {len(faults)} shapes outside the die")
+
+
 def layer_index(name):
     match = re.fullmatch(r"M(\d+)", name)
     if not match:
@@ -812,8 +1122,9 @@ def main():
         settings = read_settings(args.settings)
         limits = tomllib.loads(Path(args.limits).read_text())
         masters = read_lefs(args.lef)
-        layout = read_def(args.def_path)
-        floorplan = read_def(args.floorplan_def) if args.floorplan_def else None
+        tech = read_tech(args.lef) if "outline" in checks else None
+        layout = read_def(args.def_path, tech)
+        floorplan = read_def(args.floorplan_def, tech) if args.floorplan_def else None
         roles = find_roles(layout, masters, settings)
         for check in checks:
             if check == "die":
@@ -830,6 +1141,11 @@ def main():
                 check_chains(report, layout, masters, settings, args.chains)
             elif check == "layers":
                 check_layers(report, layout, settings, limits)
+            elif check == "outline":
+                layouts = [(Path(args.def_path).name, layout)]
+                if floorplan is not None:
+                    layouts.append((Path(args.floorplan_def).name, floorplan))
+                check_outline(report, layouts, masters)
     except (CheckError, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL could not check: {error}")
         return 1
