@@ -473,8 +473,10 @@ set by the first synthesis (run 001): 12,127 um2 of standard cells and
 multiple of 2.16 um nearest the square root of two thirds of that area, and
 the width is 1.5 times the height. The step of 2.16 um is a common multiple
 of the 0.27 um row and the 0.048 um M4 track, so macros flush with both long
-edges keep their pins on tracks. The core is the whole die. The figures are
-listed below.
+edges keep their pins on tracks. The core is the whole die, but the rows
+stop one row short of the north and south edges. A row on either edge would
+centre its outer rail on the die edge, and half of that rail and the grid's
+vias onto it would lie outside the die. The figures are listed below.
 
 .. table:: Outline
 
@@ -519,6 +521,12 @@ about the vertical centre line.
 Each lane sits in the quadrant of its four banks, the k-space unit and the
 FFT link between the influence pairs, and the spline unit, the sequencer and
 the force unit in the centre. Placement is timing driven and not fenced.
+The traffic between both halves and the south centre crosses the band
+between the tops of the influence tables and the bottom of the particle
+buffers, which overflowed first in global routing. During global placement a
+blockage over that band, from the west edge of influence table 0 to the east
+edge of table 3, leaves placement 45% of its area, so the band ends about a
+quarter full.
 
 7.3 Pins
 --------
@@ -630,7 +638,9 @@ never land on an M6 strap of the other net. Via arrays use a cut pitch of
 at most eight cuts on each of V5, V6 and V7, so its M6 and M7 pads are 0.6 um
 tall and stay under the 0.64 um limit on M6 width. Its V7 cuts are the kit's
 fixed VIA78, whose M7 reaches 11 nm past each cut at both ends. Signals are
-routed on M2 to M7 and clocks on M4 to M7.
+routed on M2 to M7 and clocks on M4 to M7. Global routing leaves a quarter of
+the tracks of M2 and M3, which reach the cells' pins, to detailed routing,
+and 15% of the tracks of M4 to M7.
 
 The static drop is limited to 2.5% per rail at the workload's power, with
 2.5 mW for each active 256x64 macro and 4 mW for each 256x128 macro. The

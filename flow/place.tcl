@@ -13,7 +13,20 @@ keep_hand_built
 # Global placement
 # ============================================================================
 
+# The band between the tops of the influence tables and the bottom of the
+# particle buffers carries the traffic between both halves and the south
+# centre, and it overflowed first. A blockage that leaves placement part of
+# the band keeps it about a quarter full, and is removed once the cells are
+# spread.
+set roles [macro_roles]
+set influence [dict get $roles influence]
+set band [odb::dbBlockage_create [block] \
+  [[[lindex $influence 0] getBBox] xMin] [[[lindex $influence 0] getBBox] yMax] \
+  [[[lindex $influence 3] getBBox] xMax] [[[lindex [dict get $roles particle] 0] getBBox] yMin]]
+$band setMaxDensity $place(band_density)
+
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+odb::dbBlockage_destroy $band
 
 # ============================================================================
 # Pin registers

@@ -14,7 +14,9 @@ set_propagated_clock [all_clocks]
 # Global route
 # ============================================================================
 
-set_global_routing_layer_adjustment $route(signal) $route(adjust)
+foreach {layer adjustment} $route(adjust) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file [report_file groute.congestion.first] -verbose
 estimate_parasitics -global_routing
 report_slack_table groute_first {ss ff}

@@ -97,7 +97,11 @@ set pdn(stack_via)        VIA78
 
 set route(signal)     M2-M7
 set route(clock)      M4-M7
-set route(adjust)     0.25
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. M2 and M3 reach the cells' pins and keep a quarter. The layers
+# above carry no cell pins, and at a quarter the global route overflowed
+# only on M4 and M6 while their tracks were still free.
+set route(adjust)     {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # M8 and M9 carry no resistance in the platform's RC table
 set route(rc_m8)      8.4e-3
@@ -140,6 +144,7 @@ set scan(inverter)     INVx2_ASAP7_75t_R
 # ============================================================================
 
 set place(density)          0.60
+set place(band_density)     45        ;# % of the band left to placement
 set place(max_utilization)  0.62      ;# cells, taps and macros, placed
 set place(port_buffer)      BUFx2_ASAP7_75t_R
 set place(seed)             1
