@@ -157,12 +157,18 @@ ci:
 # runs/signoff.csv
 SIGNOFF_JOBS := 4
 
+# The sign-off command runs beside the own checks, and its log is printed
+# when both have ended.
 signoff: layout views
+	@mkdir -p build/signoff
 	status=0; \
+	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/pme \
+	  > build/signoff/pme.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) clock-report || status=1; \
-	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/pme || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat build/signoff/pme.log; \
 	exit $$status
 
 clean:
