@@ -1,6 +1,6 @@
-======================================
+=======================================
 PME Force Unit: Interface Specification
-======================================
+=======================================
 
 1 Overview
 ==========
@@ -83,16 +83,16 @@ select its type, as listed below. Bits not named in the table are ignored.
 
 .. table:: Configuration packets
 
-   ====  ===========  =================================================================
-   Type  Name         Fields
-   ====  ===========  =================================================================
-   0     no operation none
-   1     origin       [36:32] origin x, [44:40] origin y, [52:48] origin z, in mesh cells
-   2     scale        [63:32] grid scale, unsigned, 24 fraction bits, mesh cells per length unit
-   3     mode         [33:32] 0 clear and spread, 1 transform, 2 gather, 3 no operation
-   4     influence    [14:4] pair index P, [95:64] value 2P, [127:96] value 2P+1
-   5-15  reserved     treated as no operation
-   ====  ===========  =================================================================
+   ====  ============  =================================================================
+   Type  Name          Fields
+   ====  ============  =================================================================
+   0     no operation  none
+   1     origin        [36:32] origin x, [44:40] origin y, [52:48] origin z, in mesh cells
+   2     scale         [63:32] grid scale, unsigned, 24 fraction bits, mesh cells per length unit
+   3     mode          [33:32] 0 clear and spread, 1 transform, 2 gather, 3 no operation
+   4     influence     [14:4] pair index P, [95:64] value 2P, [127:96] value 2P+1
+   5-15  reserved      treated as no operation
+   ====  ============  =================================================================
 
 The influence table holds 4,096 signed 32-bit values, one for each point of the
 tile's part of the spectrum (section 5.2). Its memory word ``w`` holds values

@@ -49,14 +49,14 @@ commit a6b71f6 are listed below.
 
 .. table:: Steps of make views
 
-   ==============  ========  ===============================================  ============
-   Step            Sessions  Reads                                            Time each
-   ==============  ========  ===============================================  ============
-   abstract        1         final DEF                                        2 s
-   parasitics      3         final DEF, the corner's Liberty files            55 s
+   ==============  ========  ================================================  ============
+   Step            Sessions  Reads                                             Time each
+   ==============  ========  ================================================  ============
+   abstract        1         final DEF                                         2 s
+   parasitics      3         final DEF, the corner's Liberty files             55 s
    constraints     6         netlist, SPEF, constraints/func.sdc or shift.sdc 110 s
-   model           3         final DEF, SPEF, functional stand-alone SDC      11 s
-   ==============  ========  ===============================================  ============
+   model           3         final DEF, SPEF, functional stand-alone SDC       11 s
+   ==============  ========  ================================================  ============
 
 With four jobs (``make -j4 views``) the whole build took 4 minutes 50
 seconds.
