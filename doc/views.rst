@@ -54,7 +54,7 @@ commit a6b71f6 are listed below.
    ==============  ========  ================================================  ============
    abstract        1         final DEF                                         2 s
    parasitics      3         final DEF, the corner's Liberty files             55 s
-   constraints     6         netlist, SPEF, constraints/func.sdc or shift.sdc 110 s
+   constraints     6         netlist, SPEF, constraints/func.sdc or shift.sdc  110 s
    model           3         final DEF, SPEF, functional stand-alone SDC       11 s
    ==============  ========  ================================================  ============
 
