@@ -98,6 +98,7 @@ $(VIEWS_DIR)/pme_%.lib: $(VIEWS_DIR)/model_%.sha256
 # ============================================================================
 
 $(VIEW_GDS): $(FINAL_GDS)
+	@mkdir -p $(@D)
 	cp $< $@.tmp
 	mv $@.tmp $@
 
