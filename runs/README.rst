@@ -34,7 +34,10 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      mutants
    012   9aa5bd5     bench at 1,    -          -         -        -         -      -           -
                      2 and 4 lanes
+   013   2de35c8     routed, ECO    +16.9      0         +11.2    19        -      -           107,430
    014   840b0fa     routed, ECO    +14.4      0         +11.1    179       -      -           107,430
+   015   bb5dd02     whole          +26.0      0         +10.3    12        -      -           107,430
+                     sign-off FAIL
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -60,4 +63,6 @@ figures after repair, at SS for setup and at FF for hold.
 * 010_cell_count.rst: synthesis settings tried against the cell ceiling
 * 011_link_tests.rst: tests that catch the two surviving link mutants, and the clock ratio range
 * 012_lane_order.rst: the order of the gather sums at each lane count, and the bench at 1, 2 and 4 lanes
+* 013_routing.rst: the band that overflowed in global routing, and the rows that put the grid past the die
 * 014_clock_structure.rst: unit gates placed by the flow, and the macros' lead below every gate
+* 015_signoff.rst: make signoff from a clean checkout, and the slew miss it found
