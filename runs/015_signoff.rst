@@ -21,8 +21,9 @@ bank 6 with a slew of 345 ps at SS against the library's 320 ps, in both
 modes. The flow's own final report shows the same pin at 353 ps, but the ECO
 stage repairs hold and not slew, so it was left. Both items are now in
 signoff/pending, and the fix (a stronger delay cell or a repair of slew in
-the ECO stage) is for the next layout. Every other check that had ended when
-this record was written passed. The own checks all passed, as listed below.
+the ECO stage) is for the next layout. The verdict was SIGNOFF FAIL, with 28
+checks passed, electrical failed, and frozen, antenna, levels, faults and
+record not applicable. The command took 66 minutes beside the own checks. The own checks all passed, as listed below.
 
 .. table:: Own checks of run 015
 
@@ -121,6 +122,7 @@ runs/excerpts/015_paths.txt.
 =============
 
 The sign-off command's DRC ran on the windows that it draws, as in run 009.
-The release bars (``--release``) were not run. The figures of runs/signoff.csv
-are those that the command wrote at the end of this run, if it wrote them
-for a failed run; the record check compares the next run with them.
+The release bars (``--release``) were not run. The command wrote this run's
+20 figures to runs/signoff.csv, and the record check compares the next run
+with them. CI was started on a clean clone of commit 6379882 and had passed
+its first five steps when this record was written.
