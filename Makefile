@@ -157,9 +157,13 @@ ci:
 # runs/signoff.csv
 SIGNOFF_JOBS := 4
 
-# The sign-off command runs beside the own checks, and its log is printed
-# when both have ended.
-signoff: layout views
+# The views' sessions are single-threaded, so four run side by side. The
+# sign-off command runs beside the own checks, and its log is printed when
+# both have ended.
+VIEW_JOBS := 4
+
+signoff: layout
+	$(MAKE) -j $(VIEW_JOBS) views
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/pme \

@@ -100,32 +100,80 @@ connect_supplies
 # ============================================================================
 
 # Nets whose pins changed, moved or are new lose their wires, and only they
-# are routed again
-set after [cell_places]
-set touched {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+# are routed again. Returns the number of nets and of cells added.
+proc route_changes {before round} {
+  set after [cell_places]
+  set touched {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-set changed [expr {[dict size $after] - [dict size $before]}]
-puts "eco: [dict size $touched] nets to route again, $changed cells added"
+  set changed [expr {[dict size $after] - [dict size $before]}]
+  puts "eco $round: [dict size $touched] nets to route again, $changed cells added"
 
-global_route -end_incremental
-place_fillers
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -droute_time_limit 2400 -or_seed 1 \
-  -output_drc [report_file eco.drc.rpt] -verbose 1
+  global_route -end_incremental
+  place_fillers
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -droute_time_limit 2400 -or_seed 1 \
+    -output_drc [report_file eco_$round.drc.rpt] -verbose 1
+  return [list [dict size $touched] $changed]
+}
+
+lassign [route_changes $before timing] nets_routed cells_added
+
+# ============================================================================
+# Limits on the routed wires
+# ============================================================================
+
+# The cells that repair added above were sized on wires estimated before
+# they were routed. A hold buffer that drives a macro pin 68 um away left
+# the 320 ps slew limit at SS by 33 ps in that way (run 015). Each round
+# extracts the routed wires, counts the slew, capacitance and fanout
+# violations in both modes, and repairs them on the extracted wires.
+proc limit_violations {round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::layout_dir/eco_$round.spef
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  set file [report_file eco_$round.limits.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  unset_case_analysis [get_ports $::scan(enable)]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  set_case_analysis 0 [get_ports $::scan(enable)]
+  set count [regexp -all -line {VIOLATED} [read_file $file]]
+  puts "eco $round: $count limit violations on the routed wires"
+  return $count
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  if {[limit_violations limits$round] == 0} break
+  remove_fillers
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  unset_case_analysis [get_ports $scan(enable)]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  set_case_analysis 0 [get_ports $scan(enable)]
+  detailed_placement
+  check_placement -verbose
+  connect_supplies
+  lassign [route_changes $before limits$round] nets cells
+  incr nets_routed $nets
+  incr cells_added $cells
+}
 
 # ============================================================================
 # Saved design
@@ -134,4 +182,4 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 rename_clashing_nets
 save_routed pme_final
 
-report_routed final [list "nets routed again" [dict size $touched] "cells added" $changed]
+report_routed final [list "nets routed again" $nets_routed "cells added" $cells_added]

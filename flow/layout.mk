@@ -6,7 +6,8 @@
 # the hash of its inputs changes: the hash file is rewritten only then.
 
 .PHONY: floorplan scan place picture cts route droute eco gds final-picture layout clock-report \
-        layout-ci layout-cases check-floorplan check-floorplan-cases
+        layout-ci layout-cases check-floorplan check-floorplan-cases \
+        check-limits check-limits-cases
 
 # ============================================================================
 # Inputs
@@ -179,7 +180,7 @@ $(LAYOUT_DIR)/floorplan_check.passed: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CHAIN_LIS
 check-floorplan: $(LAYOUT_DIR)/floorplan_check.passed
 
 layout-ci: $(LAYOUT_DIR)/ci_func.passed $(LAYOUT_DIR)/ci_shift.passed check-floorplan \
-           check-floorplan-cases
+           check-floorplan-cases check-limits-cases
 
 ci-flow: layout-ci
 
@@ -250,6 +251,35 @@ $(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/eco.sha256
 eco: $(FINAL_DEF)
 
 # ============================================================================
+# Limits of the final layout
+# ============================================================================
+
+# The ECO stage writes a limit report for each mode from the last
+# extraction; any violator there stops the layout
+CHECK_LIMITS := scripts/check_limits.py
+LIMIT_REPORTS := func=$(LAYOUT_DIR)/reports/final.drv.rpt shift=$(LAYOUT_DIR)/reports/final.drv_shift.rpt
+LIMIT_CASES  := $(sort $(wildcard tests/cases/limits_*.rpt))
+
+$(LAYOUT_DIR)/limits_check.passed: $(FINAL_DEF) $(CHECK_LIMITS)
+	@rm -f $@
+	$(PYTHON) $(CHECK_LIMITS) $(LIMIT_REPORTS)
+	@touch $@
+
+check-limits: $(LAYOUT_DIR)/limits_check.passed
+
+# Each case must be refused with the message that its header expects
+check-limits-cases:
+	@for case in $(LIMIT_CASES); do \
+	  expect="$(call case_field,expect,$$case)"; \
+	  if output=$$($(PYTHON) $(CHECK_LIMITS) case=$$case); then \
+	    echo "$$output"; echo "check-limits-cases: $$case was accepted" >&2; exit 1; \
+	  fi; \
+	  grep -q -E "$$expect" <<< "$$output" || { echo "$$output"; \
+	    echo "check-limits-cases: $$case failed otherwise" >&2; exit 1; }; \
+	  echo "refused $$case: $$(grep -m 1 -E "$$expect" <<< "$$output")"; \
+	done
+
+# ============================================================================
 # GDS and pictures
 # ============================================================================
 
@@ -284,7 +314,7 @@ $(ROUTED_PNG) $(ROUTED_SMALL) &: $(LAYOUT_DIR)/final_picture.sha256
 
 gds: $(FINAL_GDS)
 final-picture: $(ROUTED_PNG)
-layout: $(FINAL_GDS) $(ROUTED_PNG)
+layout: $(FINAL_GDS) $(ROUTED_PNG) check-limits
 
 # ============================================================================
 # Clock report
