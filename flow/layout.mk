@@ -320,7 +320,7 @@ layout: $(FINAL_GDS) $(ROUTED_PNG) check-limits
 # Clock report
 # ============================================================================
 
-CLOCK_REPORTS := $(LAYOUT_DIR)/reports/clock.ss.rpt $(LAYOUT_DIR)/reports/clock.ff.rpt
+CLOCK_REPORTS := $(foreach corner,ss tt ff,$(LAYOUT_DIR)/reports/clock.$(corner).rpt)
 
 $(eval $(call stage_hash,clock_report,$$(PNR_ID),$(FINAL_DEF) $(LAYOUT_DIR)/pme_final.spef \
   $(LAYOUT_SDC) $(FLOW_COMMON) flow/clock_report.tcl))
@@ -330,6 +330,7 @@ clock_env = CLOCK_CORNER=$(1) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/pm
             CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock.$(1).rpt
 $(CLOCK_REPORTS) &: $(LAYOUT_DIR)/clock_report.sha256
 	$(call run_pnr,clock_report_ss,flow/clock_report.tcl,$(call clock_env,ss))
+	$(call run_pnr,clock_report_tt,flow/clock_report.tcl,$(call clock_env,tt))
 	$(call run_pnr,clock_report_ff,flow/clock_report.tcl,$(call clock_env,ff))
 	@cat $(CLOCK_REPORTS)
 
