@@ -38,6 +38,8 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
    014   840b0fa     routed, ECO    +14.4      0         +11.1    179       -      -           107,430
    015   bb5dd02     whole          +26.0      0         +10.3    12        -      -           107,430
                      sign-off FAIL
+   016   0e92522     whole          +26.0      0         +10.3    12        -      14,651      107,430
+                     sign-off PASS
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -66,3 +68,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 013_routing.rst: the band that overflowed in global routing, and the rows that put the grid past the die
 * 014_clock_structure.rst: unit gates placed by the flow, and the macros' lead below every gate
 * 015_signoff.rst: make signoff from a clean checkout, and the slew miss it found
+* 016_signoff.rst: limit repair on the routed wires, the overflow attempts, and SIGNOFF PASS from a clean checkout

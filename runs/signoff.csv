@@ -18,4 +18,4 @@ pme,power_mw,134.92
 pme,setup_slack_ns,0.026029
 pme,synth_cells,107430
 pme,timed_endpoints,86982
-pme,wire_length_um,1.14998e+06
+pme,wire_length_um,1.15004e+06
