@@ -1,6 +1,6 @@
-==============================================
+================================================
 Run 016: Limit repair on routed wires, sign-off
-==============================================
+================================================
 
 1 Result
 ========
@@ -51,6 +51,12 @@ runs/excerpts/016_clock_ss.txt, 016_clock_tt.txt and 016_clock_ff.txt.
    Power at TT, workload          134.9 mW, of which SRAMs 117.3 mW
    Mutants                        30 of 30, control 18 of 20
    =============================  ==========================================
+
+In the same checkout, ``signoff run signoff/pme.toml --release --out
+build/signoff/release`` then gave SIGNOFF PASS with 30 checks passed, the
+record check comparing 22 figures with those just recorded, and frozen,
+antenna, levels and faults not applicable. It took 55 minutes. Commit
+0e92522 is release 1.0 (tag v1.0).
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
 0e92522, 9 steps of 9 in 1,052 s.
@@ -159,6 +165,7 @@ The commands below made the figures.
 
    git clone REPOSITORY pme && cd pme && ln -s EMPTY_FOLDER build
    make signoff
+   signoff run signoff/pme.toml --release -j 4 --out build/signoff/release
    python3 scripts/path_excerpt.py build/signoff/pme/timing/MODE/CORNER/CHECK.rpt \
      --title TITLE --paths 3
    make clock-report
