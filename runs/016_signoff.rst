@@ -119,18 +119,26 @@ adjusted capacity.
    M4 and M6 at 10%                               1, 4             as above
    M6 at 5%                                       5, 6             M6 capacity as at 10%;
                                                                    the rest is seed noise
+   receive pins' registers not placed beside      25, 39           tightest spot unchanged,
+   their pins                                                      setup -1.1 ps at seed 2
+   receive pins spread evenly over their zone     76, 61           tightest spot moves to the
+   (0.2 um apart, not packed in its west 22 um)                    west end of the band
    =============================================  ===============  ===========================
 
 Lowering the M6 share cut the count from about 12 to 1 to 6, but the router's
 own estimate of what detailed routing can fill became worse, so it moves the
-measure and not the crowding. Together with the changes of run 013 (pin
+measure and not the crowding. The receive pins are packed into the west
+22 um of their 52 um zone, next to the scan outputs, and spreading them
+removes that crowding but spreads the FFT link's receive registers east, so
+that their stream to the FFT link crowds the band instead, as run 013 found
+with spread pins. Together with the changes of run 013 (pin
 spreading, band blockages, density, fixed pin registers, fences,
 routability-driven placement), more than three different attempts have now
 missed zero overflow. The item stays in signoff/pending with its figure and
-cause. What would be tried next is the cause itself: the receive pins'
-registers placed in two rows further from the edge, or the receive zone
-moved so that its stream leaves north before it turns west, and the M2 to
-M5 rail stacks spaced out in the strap columns that carry the stream.
+cause. What would be tried next is the stream itself: the receive zone
+moved west of the scan and clock pins, next to the FFT link's registers, so
+that its stream does not cross the strap columns at the zone's west end, or
+the M2 to M5 rail stacks spaced out in the strap columns that carry it.
 
 4 Worst paths
 =============
@@ -172,8 +180,10 @@ The commands below made the figures.
    .ci/run                      (clean clone, empty HOME)
 
 The overflow comparisons ran ``make route`` in worktrees of their own, with
-``place(seed)`` and ``route(adjust)`` set by hand in flow/settings.tcl, and
-the router options set by hand in flow/route.tcl.
+``place(seed)``, ``route(adjust)`` and ``place(pin_registers)`` set by hand in
+flow/settings.tcl, the router options set by hand in flow/route.tcl, and the
+even spread of the receive pins written for the trial in flow/pins.tcl and
+not kept.
 
 7 Not checked
 =============
