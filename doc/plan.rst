@@ -525,23 +525,36 @@ The traffic between both halves and the south centre crosses the band
 between the tops of the influence tables and the bottom of the particle
 buffers, which overflowed first in global routing. During global placement a
 blockage over that band, from the west edge of influence table 0 to the east
-edge of table 3, leaves placement 45% of its area, so the band ends about a
+edge of table 3, leaves placement 35% of its area, so the band ends about a
 quarter full.
+
+The via stacks from the M2 rails up to each M5 strap pair, and from the M5
+straps up to M8, take horizontal tracks on M4 and M6 in the gcell columns
+under the pair, so each column crosses fewer horizontal wires than the core
+beside it. During global placement a blockage 0.27 um wider than the pair on
+either side leaves placement 40% of each column, and global routing weights
+no net by its slack, so that every net may detour round a crowded column.
+The changes tried are recorded with run 017.
 
 7.3 Pins
 --------
 
 The FFT link ports, ``clk``, ``rst_n`` and the scan ports are on the south
 edge between 90.64 and 210.68 um, with ``clk`` and ``rst_n`` in the middle and
-the scan ports either side of them. On the north edge, ``net_in_*`` with
+the scan ports either side of them. The receive ports ``fft_rx_*`` lie west
+of the scan inputs, next to the FFT link's logic, and the transmit ports
+``fft_tx_*`` east of the scan outputs, so that the receive stream from the
+pins to that logic crosses neither the clock and scan pins nor the strap
+columns east of them. On the north edge, ``net_in_*`` with
 ``net_clk`` and ``net_rst_n`` lie between 90.64 and 126.36 um, west of the
 particle buffers, and ``net_out_*`` between 174.92 and 210.68 um, east of
 them. Pins are on M5 and M7.
 
 The data pins ``fft_rx_data``, ``fft_rx_last``, ``net_in_data`` and
 ``net_in_config`` can toggle while their valid is low. The register that
-takes each of them is therefore moved to 3 um inside the die beside its pin
-after global placement, so only its output wire, which changes with valid
+takes each of them is therefore moved to 6 um inside the die beside its pin
+after global placement, clear of the gcells where the packed pins drop to the
+lower layers, so only its output wire, which changes with valid
 data, crosses the core.
 
 8 Clocks and scan
@@ -640,7 +653,7 @@ tall and stay under the 0.64 um limit on M6 width. Its V7 cuts are the kit's
 fixed VIA78, whose M7 reaches 11 nm past each cut at both ends. Signals are
 routed on M2 to M7 and clocks on M4 to M7. Global routing leaves a quarter of
 the tracks of M2 and M3, which reach the cells' pins, to detailed routing,
-and 15% of the tracks of M4 to M7.
+and 15% of the tracks of M4 to M7, and weights no net by its slack.
 
 The static drop is limited to 2.5% per rail at the workload's power, with
 2.5 mW for each active 256x64 macro and 4 mW for each 256x128 macro. The

@@ -51,17 +51,20 @@ proc pin_zones {} {
   }
 
   # South, between the influence pairs, with the FFT link either side of
-  # the clock and scan ports
+  # the clock and scan ports. The receive pins lie west of them, next to
+  # the FFT link's logic, so that the receive stream does not cross the
+  # scan and clock pins and the strap columns east of them. The transmit
+  # pins lie east.
   set west [edge_of $roles influence 1 east]
   set east [edge_of $roles influence 2 west]
   set middle [expr {($west + $east) / 2.0}]
   set clocks [expr {$::pins(clock_zone) / 2.0}]
   set scans [expr {$clocks + $::pins(scan_zone)}]
-  set zones(fft_tx)   [clear_zone bottom [expr {$west + $clear}] [expr {$middle - $scans}]]
+  set zones(fft_rx)   [clear_zone bottom [expr {$west + $clear}] [expr {$middle - $scans}]]
   set zones(scan_in)  [list [expr {$middle - $scans}] [expr {$middle - $clocks}]]
   set zones(core)     [list [expr {$middle - $clocks}] [expr {$middle + $clocks}]]
   set zones(scan_out) [list [expr {$middle + $clocks}] [expr {$middle + $scans}]]
-  set zones(fft_rx)   [clear_zone bottom [expr {$middle + $scans}] [expr {$east - $clear}]]
+  set zones(fft_tx)   [clear_zone bottom [expr {$middle + $scans}] [expr {$east - $clear}]]
 
   # North, with the network streams either side of the particle buffers
   # and the network clock and reset next to the input stream

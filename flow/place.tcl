@@ -25,8 +25,33 @@ set band [odb::dbBlockage_create [block] \
   [[[lindex $influence 3] getBBox] xMax] [[[lindex [dict get $roles particle] 0] getBBox] yMin]]
 $band setMaxDensity $place(band_density)
 
+# The via stacks of each M5 strap pair take horizontal tracks in the gcell
+# columns under it, where global routing overflowed. Blockages that leave
+# placement part of each column keep those tracks for the wires that cross
+# it, and are removed with the band's.
+set core [[block] getCoreArea]
+set columns {}
+foreach {layer strap_w spacing pitch offset} $pdn(straps) {
+  if {$layer ne "M5"} continue
+  set margin [to_dbu $place(column_margin)]
+  set pair [to_dbu [expr {2 * $strap_w + $spacing}]]
+  for {set x [to_dbu $offset]} {$x < [$core xMax]} {incr x [to_dbu $pitch]} {
+    set column [odb::dbBlockage_create [block] [expr {max($x - $margin, [$core xMin])}] [$core yMin] \
+      [expr {min($x + $pair + $margin, [$core xMax])}] [$core yMax]]
+    $column setMaxDensity $place(column_density)
+    lappend columns $column
+  }
+}
+if {$columns eq ""} {
+  error "no M5 straps in pdn(straps) for the strap column blockages"
+}
+puts "strap columns thinned: [llength $columns]"
+
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
 odb::dbBlockage_destroy $band
+foreach column $columns {
+  odb::dbBlockage_destroy $column
+}
 
 # ============================================================================
 # Pin registers

@@ -17,7 +17,11 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route(adjust) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file [report_file groute.congestion.first] -verbose
+# A route without overflow writes no congestion report, so none is left
+# from an earlier run of this stage
+file delete -force [report_file groute.congestion.first] [report_file groute.congestion.rpt]
+global_route -critical_nets_percentage $route(critical_nets) \
+  -congestion_report_file [report_file groute.congestion.first] -verbose
 estimate_parasitics -global_routing
 report_slack_table groute_first {ss ff}
 
@@ -32,7 +36,14 @@ detailed_placement
 check_placement -verbose
 connect_supplies
 
-# Repair moved cells, so the route is made again on the final places
+# Repair moved cells, so the route is made again on the final places. A
+# route that ends without overflow stores no markers and leaves the first
+# route's in place, so those are cleared and the report holds this route's.
+foreach category [[block] getMarkerCategories] {
+  if {[$category getName] eq "Global route"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
 global_route -congestion_report_file [report_file groute.congestion.rpt] -verbose
 estimate_parasitics -global_routing
 

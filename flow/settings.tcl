@@ -103,6 +103,10 @@ set route(clock)      M4-M7
 # only on M4 and M6 while their tracks were still free.
 set route(adjust)     {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
+# Global routing weights no net by its slack, so that every net may detour
+# around the crowded strap columns; timing is repaired on the routed wires.
+set route(critical_nets) 0         ;# % of nets weighted by slack
+
 # M8 and M9 carry no resistance in the platform's RC table
 set route(rc_m8)      8.4e-3
 set route(rc_m9)      8.9e-3
@@ -144,14 +148,18 @@ set scan(inverter)     INVx2_ASAP7_75t_R
 # ============================================================================
 
 set place(density)          0.60
-set place(band_density)     45        ;# % of the band left to placement
+set place(band_density)     35        ;# % of the band left to placement
+set place(column_density)   40        ;# % of each M5 strap column left to placement
+set place(column_margin)    0.27      ;# um either side of a strap pair
 set place(max_utilization)  0.62      ;# cells, taps and macros, placed
 set place(port_buffer)      BUFx2_ASAP7_75t_R
 set place(seed)             1
 
-# Input data pins whose register is moved beside the pin
+# Input data pins whose register is moved beside the pin. At 6 um the
+# registers stand clear of the gcells where the packed pins drop to the
+# lower layers.
 set place(pin_registers)    {fft_rx_data* fft_rx_last net_in_data* net_in_config}
-set place(pin_inset)        3.0       ;# um from the pin into the core
+set place(pin_inset)        6.0       ;# um from the pin into the core
 
 # ============================================================================
 # Clock tree
