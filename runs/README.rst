@@ -40,6 +40,8 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off FAIL
    016   0e92522     whole          +26.0      0         +10.3    12        -      14,651      107,430
                      sign-off PASS
+   017   fcdc978     whole          +25.0      0         +10.5    0         0      15,325      107,430
+                     sign-off PASS
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -69,3 +71,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 014_clock_structure.rst: unit gates placed by the flow, and the macros' lead below every gate
 * 015_signoff.rst: make signoff from a clean checkout, and the slew miss it found
 * 016_signoff.rst: limit repair on the routed wires, the overflow attempts, and SIGNOFF PASS from a clean checkout
+* 017_signoff.rst: where the overflow lay, the changes that removed it, the deeper clock tree, and SIGNOFF PASS from a clean checkout
