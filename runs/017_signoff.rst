@@ -66,6 +66,10 @@ record check comparing 22 figures with those just recorded, and frozen,
 antenna, levels and faults not applicable. It took 52 minutes. Commit
 fcdc978 is release 1.1 (tag v1.1).
 
+CI (``.ci/run`` with an empty HOME) passed on clean clones of commit
+fcdc978 and of commit cb24655, which adds this record, 9 steps of 9 in
+913 and 916 s.
+
 2 Where the overflow lay
 ========================
 
