@@ -563,14 +563,38 @@ data, crosses the core.
 The core tree is built from ``clk`` with BUFx4, BUFx8 and BUFx12f buffers,
 its wires estimated on M5. Every macro is clocked 50 ps ahead of the
 registers that it talks to, at SS. This eases the macros' 50 ps hold and
-gives the read path the same margin. The lead is given to the tree builder
-as a latency of -50 ps on each macro's clock pin, which it builds as skew,
-and the latency is removed once the tree stands. A macro below a unit gate
-lies up to 100 um from the gate, further than the gate's own registers, so
-a BUFx4 delay buffer is put between each such gate and its registers, with
-the macros ahead of it. The tree builder then feeds the gate earlier, and
-reaches the macros early without delaying every register of the unit. At
-FF the lead shrinks, and hold into the macros is checked there at every
+gives the read path the same margin. The lead is built by the flow rather
+than left to the tree builder, in four steps:
+
+1. The macros' clock pins are taken off the clock before any tree is built,
+   so that the register tree is built from the registers and clock gates
+   alone. Asked to build the lead as skew, the tree builder had chosen
+   between a shallow tree and one of twice the buffers from one placement to
+   the next (run 017, section 5).
+2. A unit gate that clocks macros clocks its registers through two BUFx4
+   delay buffers beside it. The tree builder balances the registers behind
+   them with the rest, so it feeds the gate that much earlier.
+3. Once the register tree stands, the macros on one source form a group: the
+   eight grid bank macros of each grid below its grid gate, the four influence
+   table macros below the k-space gate, and the two particle buffer macros,
+   which are not gated. A group below a gate hangs on the gate's output,
+   ahead of the delay buffers. The ungated group takes the latest net of the
+   register tree within 150 um of it whose arrival leaves 150 ps, and 0.6 ps
+   for each um to the group, for the group's own tree. Each group gets a
+   root buffer there, a BUFx12f beside each macro's clock pin, and a tree of
+   its own between them, built with a skew limit of 5 ps. The clock pins of
+   the macros in the north row face the die edge at the top of a channel
+   that holds no rows, so their buffers stand at the nearest free place in
+   the core, 22 to 43 um from the pin in the layout of run 018.
+4. Each group is then brought to its target, the mean arrival of the
+   registers that its macros talk to less 50 ps: BUFx4 delay buffers ahead
+   of the root while it is more than 40 ps early, then a last delay buffer
+   (none, or one of six buffer sizes) and the root's size, chosen together
+   as the pair that brings the group's mean nearest to the target on the
+   flow's estimated wires. The clock stage writes what it chose for each
+   group, and each macro's lead, to its report ``cts.macros``.
+
+At FF the lead shrinks, and hold into the macros is checked there at every
 stage. ``net_clk`` has a small tree of its own near the north edge.
 
 Each large unit takes ``clk`` through a unit gate, and the register gates of

@@ -9,6 +9,7 @@ file mkdir $layout_dir/reports
 
 # Options that only the installed router takes come from its hook file
 set pnr_cts_args {}
+set pnr_macro_cts_args {}
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
   source $::env(PNR_HOOK)
 }
@@ -79,15 +80,15 @@ proc center_of {inst} {
                [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# The scan enable tree and the unit clock delays are built by hand and
-# stay as built
+# The scan enable tree, the unit clock delays and the buffers that the
+# clock stage adds to the macro trees are built by hand and stay as built
 proc keep_hand_built {} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[string match scan_en_tree_* $name]} {
       set_dont_touch $name
       set_dont_touch [[[$inst findITerm Y] getNet] getName]
-    } elseif {[string match unit_clock_delay_* $name]} {
+    } elseif {[string match unit_clock_delay_* $name] || [string match macro_clock_* $name]} {
       set_dont_touch $name
     }
   }

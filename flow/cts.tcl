@@ -74,18 +74,28 @@ proc clock_source {net} {
 
 set macros [macro_instances]
 array set macro_source {}
+array set macro_net {}
 set macro_pins {}
 foreach inst $macros {
   set pin [$inst findITerm $cts(macro_pin)]
   set macro_source([$inst getName]) [clock_source [$pin getNet]]
+  set macro_net([$inst getName]) [$pin getNet]
   lappend macro_pins [plain_name $inst]/$cts(macro_pin)
 }
 
-# A macro below a unit gate lies up to 100 um from the gate, further than
-# the gate's registers, so its wire takes longer than their subtree. A
-# delay buffer is put between each such gate and its registers, with the
-# macros left ahead of it, and the tree builder feeds the gate that much
-# earlier.
+# The macros are taken off the clock before the register tree is built, so
+# that the tree builder sees only registers and clock gates, and its result
+# does not depend on how it would make the macros' lead. Each group of
+# macros on one source gets a tree of its own once the register tree
+# stands.
+foreach inst $macros {
+  [$inst findITerm $cts(macro_pin)] disconnect
+}
+
+# A unit gate that clocks macros clocks its registers through a short
+# chain of delay buffers, so that the tree builder feeds the gate that much
+# earlier and the macros, hung on the gate's output ahead of the chain, can
+# be clocked ahead of the registers.
 set delayed_gates {}
 foreach inst $macros {
   lassign $macro_source([$inst getName]) kind name
@@ -97,45 +107,36 @@ set index 0
 foreach name $delayed_gates {
   set gate [[block] findInst $name]
   set output [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach load [net_loads $output] {
-    if {![string match fakeram* [[[$load getInst] getMaster] getName]]} {
-      lappend loads $load
-    }
+  set loads [net_loads $output]
+  lassign [center_of $gate] x y
+  set previous $output
+  for {set stage 0} {$stage < $cts(unit_delay_stages)} {incr stage} {
+    set delay_name unit_clock_delay_${index}_$stage
+    set delay [new_inst $cts(unit_delay_buffer) $delay_name]
+    set delayed [new_net $delay_name]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation [to_dbu $x] [to_dbu $y]
+    $delay setPlacementStatus PLACED
+    set_dont_touch $delay_name
+    set previous $delayed
   }
-  set delay_name unit_clock_delay_$index
-  incr index
-  set delay [new_inst $cts(unit_delay_buffer) $delay_name]
-  set delayed [new_net $delay_name]
-  [$delay findITerm A] connect $output
-  [$delay findITerm Y] connect $delayed
   foreach load $loads {
     $load disconnect
-    $load connect $delayed
+    $load connect $previous
   }
-  lassign [center_of $gate] x y
-  $delay setLocation [to_dbu $x] [to_dbu $y]
-  $delay setPlacementStatus PLACED
-  set_dont_touch $delay_name
+  incr index
 }
 detailed_placement
 
 # ============================================================================
-# Trees
+# Register tree
 # ============================================================================
 
-# The lead is set as a latency on each macro's clock pin, which the tree
-# builder builds as skew, and is taken off once the tree stands
-set_clock_latency -$cts(macro_lead) [get_pins $macro_pins]
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable {*}$pnr_cts_args
-unset_clock_latency [get_pins $macro_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# ============================================================================
-# Macro leads
-# ============================================================================
 
 proc arrival {pin_name} {
   set value [get_property [get_pins $pin_name] arrival_max_rise]
@@ -160,12 +161,265 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
+# ============================================================================
+# Macro trees
+# ============================================================================
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Nets of the tree below a net, not through clock gates, each with the
+# name of its driving pin and the driver's place
+proc tree_nets {net} {
+  set result {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [driver_of $net]
+    if {[string match *dbITerm* $driver]} {
+      set inst [$driver getInst]
+      lappend result [list $net [plain_name $inst]/[[$driver getMTerm] getName] {*}[center_of $inst]]
+    }
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $result
+}
+
+# Mean clock arrival of the registers that a macro reads from or writes to
+proc neighbour_mean {inst} {
+  set name [plain_name $inst]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_name $pin] ne $::cts(macro_pin)} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set cells {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
+                      [get_fanout -from $outputs -endpoints_only -flat]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential]
+        && ![string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  set total 0.0
+  set count 0
+  foreach cell [lsort -unique $cells] {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        set total [expr {$total + [arrival [get_full_name $pin]]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no registers beside macro $name"
+  }
+  return [expr {$total / $count}]
+}
+
+# Groups: the macros on one source net, each group with its target, the
+# mean arrival wanted at its macros
+set groups [dict create]
+foreach inst $macros {
+  dict lappend groups [$macro_net([$inst getName]) getName] $inst
+}
+set roots {}
+array set group_members {}
+set group_index 0
+set pin_index 0
+foreach {source members} $groups {
+  set source_net [[block] findNet $source]
+  set total 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    set total [expr {$total + [neighbour_mean $inst] - $cts(macro_lead)}]
+    lassign [iterm_center [$inst findITerm $cts(macro_pin)]] pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+  set count [llength $members]
+  set target [expr {$total / $count}]
+  set group_x [expr {$sum_x / $count}]
+  set group_y [expr {$sum_y / $count}]
+
+  # A group below a unit gate hangs on the gate's output. An ungated group
+  # takes the latest net of the register tree within reach whose arrival
+  # leaves room for the group's own tree.
+  set driver [driver_of $source_net]
+  if {[string match *dbBTerm* $driver]} {
+    set tap ""
+    set tap_arrival -1.0
+    foreach candidate [tree_nets $source_net] {
+      lassign $candidate net driver_pin x y
+      set reach [expr {abs($x - $group_x) + abs($y - $group_y)}]
+      set value [arrival $driver_pin]
+      if {$reach <= $cts(macro_tap_reach)
+          && $value + $cts(macro_tree_room) + $cts(macro_tree_per_um) * $reach <= $target
+          && $value > $tap_arrival} {
+        set tap_arrival $value
+        set tap [list $net $x $y]
+      }
+    }
+    if {$tap eq ""} {
+      error "no net of the register tree near the macros on $source"
+    }
+    lassign $tap source_net x y
+  } else {
+    lassign [center_of [$driver getInst]] x y
+  }
+
+  set root_name macro_clock_root_$group_index
+  set root [new_inst $cts(macro_root_buffer) $root_name]
+  set root_net [new_net macro_clock_$group_index]
+  [$root findITerm A] connect $source_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation [to_dbu $x] [to_dbu $y]
+  $root setPlacementStatus PLACED
+
+  # Each macro's 25 fF pin is driven by a buffer of its own beside it, so
+  # the group's tree sees small and equal sinks
+  foreach inst $members {
+    set pin [$inst findITerm $cts(macro_pin)]
+    lassign [iterm_center $pin] pin_x pin_y
+    lassign [center_of $inst] macro_x macro_y
+    set side [expr {$pin_x < $macro_x ? -1.0 : 1.0}]
+    set pin_name macro_clock_pin_$pin_index
+    incr pin_index
+    set buffer [new_inst $cts(macro_pin_buffer) $pin_name]
+    set pin_net [new_net $pin_name]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $pin_net
+    $pin connect $pin_net
+    $buffer setLocation [to_dbu [expr {$pin_x + $side * $cts(macro_pin_gap)}]] [to_dbu $pin_y]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch $pin_name
+  }
+  lappend roots [$root_net getName]
+  set group_members([$root_net getName]) $members
+  set group_source([$root_net getName]) [$source_net getName]
+  incr group_index
+}
+detailed_placement
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -clk_nets $roots {*}$pnr_macro_cts_args
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Macro leads
+# ============================================================================
+
+# How much earlier a group's macros are clocked than wanted, on average
+proc group_early {net} {
+  set total 0.0
+  foreach inst $::group_members($net) {
+    set want [expr {[neighbour_mean $inst] - $::cts(macro_lead)}]
+    set total [expr {$total + $want - [arrival [plain_name $inst]/$::cts(macro_pin)]}]
+  }
+  return [expr {$total / [llength $::group_members($net)]}]
+}
+
+# A delay buffer ahead of a group's root
+proc add_trim {net root stage master} {
+  set input [$root findITerm A]
+  set source_net [$input getNet]
+  set name [string map {macro_clock_ macro_clock_trim_} $net]_$stage
+  set buffer [new_inst $master $name]
+  set trimmed [new_net $name]
+  [$buffer findITerm A] connect $source_net
+  $input disconnect
+  $input connect $trimmed
+  [$buffer findITerm Y] connect $trimmed
+  lassign [$root getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc remove_trim {root buffer} {
+  set input [$root findITerm A]
+  set source_net [[$buffer findITerm A] getNet]
+  set trimmed [[$buffer findITerm Y] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $trimmed
+  $input connect $source_net
+}
+
+# Each group is delayed to its target: whole delay buffers while it is
+# early by more than one, then the last buffer (of one of the trim cells,
+# or none) and the root's cell, chosen together as the pair that brings the
+# group nearest its target.
+set trim_record {}
+foreach net $roots {
+  set root [[block] findInst [string map {macro_clock_ macro_clock_root_} $net]]
+  set early_before [group_early $net]
+  set early $early_before
+  set stage 0
+  while {$early > $cts(macro_trim_full) && $stage < $cts(macro_trim_most)} {
+    add_trim $net $root $stage $cts(unit_delay_buffer)
+    incr stage
+    set early [group_early $net]
+  }
+  set last [add_trim $net $root $stage [lindex $cts(macro_trim_cells) 0]]
+  set best [list none [[$root getMaster] getName] $early]
+  foreach last_cell $cts(macro_trim_cells) {
+    $last swapMaster [master_of $last_cell]
+    foreach root_cell $cts(macro_root_cells) {
+      $root swapMaster [master_of $root_cell]
+      estimate_parasitics -placement
+      set value [group_early $net]
+      if {abs($value) < abs([lindex $best 2])} {
+        set best [list $last_cell $root_cell $value]
+      }
+    }
+  }
+  lassign $best last_cell root_cell early
+  $root swapMaster [master_of $root_cell]
+  if {$last_cell eq "none"} {
+    remove_trim $root $last
+  } else {
+    $last swapMaster [master_of $last_cell]
+    incr stage
+  }
+  estimate_parasitics -placement
+  lappend trim_record [list $net $group_source($net) [llength $group_members($net)] \
+    $early_before $stage $last_cell $root_cell $early]
+}
+detailed_placement
+estimate_parasitics -placement
+
 set register_mean [mean_register_arrival $scan(core_clock)]
 set record [open [report_file cts.macros] w]
 puts $record [format "register mean arrival %.1f ps, lead wanted %.1f ps" $register_mean $cts(macro_lead)]
-puts $record [format "%-60s %10s %10s" pin arrival lead]
-foreach pin $macro_pins {
-  puts $record [format "%-60s %10.1f %10.1f" $pin [arrival $pin] [expr {$register_mean - [arrival $pin]}]]
+puts $record ""
+puts $record [format "%-16s %-32s %7s %12s %7s %-20s %-20s %10s" group source macros "early (ps)" stages "last trim" root "early now"]
+foreach row $trim_record {
+  lassign $row net source count before stages last_cell root_cell after
+  puts $record [format "%-16s %-32s %7d %12.1f %7d %-20s %-20s %10.1f" $net $source $count $before $stages $last_cell $root_cell $after]
+}
+puts $record ""
+puts $record "lead: mean arrival of the registers that the macro reads from or writes to, less the macro's"
+puts $record [format "%-60s %10s %10s %10s" pin arrival lead "lead all"]
+foreach inst $macros {
+  set pin [plain_name $inst]/$cts(macro_pin)
+  set value [arrival $pin]
+  puts $record [format "%-60s %10.1f %10.1f %10.1f" $pin $value \
+    [expr {[neighbour_mean $inst] - $value}] [expr {$register_mean - $value}]]
 }
 close $record
 

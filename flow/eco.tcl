@@ -176,6 +176,116 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # ============================================================================
+# Router violations
+# ============================================================================
+
+# A violation that the router leaves after all its passes lies at one pin
+# or between two nets, which it routed in the same way on every pass. The
+# nets that the marker names, and every net of the cells that it names,
+# lose their wires and are routed again from a fresh global route around
+# them, for up to three rounds.
+proc marker_objects {file} {
+  set nets {}
+  set insts {}
+  foreach line [split [read_file $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets $name
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        lappend insts $name
+      } else {
+        error "unread marker source '$source' in $file"
+      }
+    }
+  }
+  return [list [lsort -unique $nets] [lsort -unique $insts]]
+}
+
+proc route_markers {round shift} {
+  set file [report_file eco_$round.markers.rpt]
+  drt::check_drc -output_file $file
+  set count [regexp -all -line {^violation type:} [read_file $file]]
+  puts "eco $round: $count router violations"
+  if {$count == 0} {
+    return 0
+  }
+  lassign [marker_objects $file] net_names inst_names
+  if {[llength $net_names] + [llength $inst_names] == 0} {
+    error "router violations in $file name no net or cell"
+  }
+  set nets [dict create]
+  foreach name $net_names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets $name $net
+  }
+  foreach name $inst_names {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  # From the second round on, the cells that the markers name move by a few
+  # sites, since the same places give the same access to their pins. Every
+  # other cell is held where it stands while they are legalized.
+  if {$shift != 0} {
+    set moved {}
+    foreach name $inst_names {
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      lappend moved $inst
+    }
+    set held {}
+    foreach inst [[block] getInsts] {
+      if {[lsearch -exact $moved $inst] >= 0} continue
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+    foreach inst $moved {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift * $site_width}] $y
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $moved {
+      puts "eco $round: [$inst getName] moved to [$inst getLocation]"
+    }
+  }
+  puts "eco $round: [dict size $nets] nets at the violations routed again"
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  place_fillers
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -droute_time_limit 2400 -or_seed 1 \
+    -output_drc [report_file eco_$round.drc.rpt] -verbose 1
+  return [dict size $nets]
+}
+
+set marker_shifts {0 2 -2}
+for {set round 1} {$round <= [llength $marker_shifts]} {incr round} {
+  set nets [route_markers markers$round [lindex $marker_shifts [expr {$round - 1}]]]
+  if {$nets == 0} break
+  incr nets_routed $nets
+}
+
+# ============================================================================
 # Saved design
 # ============================================================================
 

@@ -100,8 +100,11 @@ set route(clock)      M4-M7
 # Share of each layer's tracks that global routing leaves to detailed
 # routing. M2 and M3 reach the cells' pins and keep a quarter. The layers
 # above carry no cell pins, and at a quarter the global route overflowed
-# only on M4 and M6 while their tracks were still free.
-set route(adjust)     {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# only on M4 and M6 while their tracks were still free. With the macro
+# trees of run 018 the one edge left over was an M6 edge in the top gcell
+# row beside the net_in pins, which still had free tracks, so M6 keeps a
+# tenth.
+set route(adjust)     {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
 
 # Global routing weights no net by its slack, so that every net may detour
 # around the crowded strap columns; timing is repaired on the routed wires.
@@ -172,6 +175,24 @@ set cts(macro_pin)         clk
 set cts(macro_lead)        50        ;# ps, macros clocked ahead of the registers
 set cts(unit_gate_cell)    ICGx4_ASAP7_75t_R
 set cts(unit_delay_buffer) BUFx4_ASAP7_75t_R
+set cts(unit_delay_stages) 2         ;# delay buffers between a gate and its registers
+
+# Macro trees, built after the register tree: a root buffer on the group's
+# source, a buffer beside each macro's clock pin, and delay buffers ahead
+# of the root that bring the group to its lead
+set cts(macro_root_buffer) BUFx4_ASAP7_75t_R
+set cts(macro_pin_buffer)  BUFx12f_ASAP7_75t_R
+set cts(macro_pin_gap)     3.0       ;# um from the pin into the core
+set cts(macro_tap_reach)   150.0     ;# um, ungated groups: tree nets within reach
+set cts(macro_tree_room)   150.0     ;# ps, ungated groups: room left for the
+set cts(macro_tree_per_um) 0.6       ;# group's tree, and per um to the group
+set cts(macro_trim_full)   40.0      ;# ps, whole delay buffers above this
+set cts(macro_trim_most)   8         ;# whole delay buffers at most
+set cts(macro_trim_cells)  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+                            BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts(macro_root_cells)  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+                            BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                            BUFx16f_ASAP7_75t_R}
 
 # Unit clock gates at the mean of their sinks (um)
 set cts(unit_gates) {
