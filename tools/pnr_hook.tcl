@@ -7,6 +7,6 @@
 # kept well under 30 ps.
 set pnr_cts_args {-max_skew 20}
 
-# Latencies set on the macros' clock pins are built as skew, so each macro
-# is clocked ahead of its registers by that much, also below a unit gate
-lappend pnr_cts_args -latency_as_skew
+# The macro groups' trees are small, and their macros are held together
+# more tightly, since each group's lead is set for the group as a whole
+set pnr_macro_cts_args {-max_skew 5}
