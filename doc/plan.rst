@@ -570,7 +570,7 @@ than left to the tree builder, in four steps:
    so that the register tree is built from the registers and clock gates
    alone. Asked to build the lead as skew, the tree builder had chosen
    between a shallow tree and one of twice the buffers from one placement to
-   the next (run 017, section 5).
+   the next (Run 017: Global routing without overflow, sign-off, section 5).
 2. A unit gate that clocks macros clocks its registers through two BUFx4
    delay buffers beside it. The tree builder balances the registers behind
    them with the rest, so it feeds the gate that much earlier.
