@@ -70,8 +70,9 @@ record check comparing 22 figures with those just recorded, and frozen,
 antenna, levels and faults not applicable. It took 54.7 minutes. Commit
 f92face is release 1.2 (tag v1.2).
 
-CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
-f92face, 9 steps of 9 in 1,067 s, while the release run went on beside it.
+CI (``.ci/run`` with an empty HOME) passed on clean clones of commit
+f92face and of commit 3ff5ee4, which adds this record, 9 steps of 9 in
+1,067 s (while the release run went on beside it) and 1,137 s.
 
 2 Clock structure
 =================
