@@ -593,6 +593,19 @@ than left to the tree builder, in four steps:
    as the pair that brings the group's mean nearest to the target on the
    flow's estimated wires. The clock stage writes what it chose for each
    group, and each macro's lead, to its report ``cts.macros``.
+5. Routed and extracted, the macros came 0 to 21 ps earlier than the clock
+   stage had estimated, the north row most (leads of 50.3 to 70.6 ps at SS in
+   run 018). The routed stage therefore sets the leads again on the
+   extracted wires, before its timing repair and once more after the first
+   incremental route: for each group, every root cell of the clock stage's
+   list is tried, and with each, every macro's pin buffer takes the buffer
+   size (nine, from BUFx4f to BUFx24) that brings its lead nearest 50 ps
+   without passing 60 ps of slew at the clock pin at SS. The root cell whose
+   worst lead error is smallest stands. Only cells change, so only their
+   nets are routed again. The stage writes the leads of each round to its
+   reports ``eco_leads1.leads`` and ``eco_leads2.leads``. The slew bound sets
+   the latest that a north-row macro can be clocked, which leaves the lead
+   of the three grid B north-row macros at 54 to 57 ps.
 
 At FF the lead shrinks, and hold into the macros is checked there at every
 stage. ``net_clk`` has a small tree of its own near the north edge.

@@ -138,14 +138,6 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc arrival {pin_name} {
-  set value [get_property [get_pins $pin_name] arrival_max_rise]
-  if {![string is double -strict $value]} {
-    error "no clock arrival at $pin_name"
-  }
-  return $value
-}
-
 proc mean_register_arrival {clock} {
   set total 0.0
   set count 0
@@ -192,41 +184,6 @@ proc tree_nets {net} {
     }
   }
   return $result
-}
-
-# Mean clock arrival of the registers that a macro reads from or writes to
-proc neighbour_mean {inst} {
-  set name [plain_name $inst]
-  set inputs {}
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    if {[get_name $pin] ne $::cts(macro_pin)} {
-      lappend inputs $pin
-    }
-  }
-  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set cells {}
-  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
-                      [get_fanout -from $outputs -endpoints_only -flat]] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_sequential]
-        && ![string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]} {
-      lappend cells [get_full_name $cell]
-    }
-  }
-  set total 0.0
-  set count 0
-  foreach cell [lsort -unique $cells] {
-    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
-      if {[get_property $pin is_register_clock]} {
-        set total [expr {$total + [arrival [get_full_name $pin]]}]
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    error "no registers beside macro $name"
-  }
-  return [expr {$total / $count}]
 }
 
 # Groups: the macros on one source net, each group with its target, the

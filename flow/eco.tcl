@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 
 load_stage $layout_dir/pme_droute.def {ss ff}
@@ -84,6 +85,158 @@ for {set round 1} {$round <= 4} {incr round} {
 set_case_analysis 0 [get_ports $scan(enable)]
 
 # ============================================================================
+# Macro leads
+# ============================================================================
+
+# The clock stage sets each macro group's lead on wires estimated at
+# placement. Routed and extracted, the macros of run 018 came 0 to 21 ps
+# earlier than estimated (leads of 50.3 to 70.6 ps at SS against 45.7 to
+# 54.4 estimated), most of all in the north row, whose clock pins face the
+# die edge and whose pin buffers stand 34 to 43 um away at the channels'
+# other ends. Here the leads are set again on the extracted wires. For
+# each group, every cell of cts(macro_root_cells) is tried at its root,
+# and with each, every macro's pin buffer takes the cell of
+# cts(macro_pin_cells) that brings its lead nearest cts(macro_lead)
+# without passing cts(macro_pin_slew) at its clock pin. The root cell whose
+# worst lead error is smallest stands, with the pin buffers chosen for it.
+# Arrivals and slews are the latest over the corners loaded, the slow
+# corner's.
+
+# The group root above a macro's pin buffer
+proc macro_root_above {buffer} {
+  set inst $buffer
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {![string match *dbITerm* $driver]} break
+    set inst [$driver getInst]
+    if {[string match macro_clock_root_* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro clock root above [$buffer getName]"
+}
+
+proc macro_pin_slew {pin_name} {
+  set pin [get_pins $pin_name]
+  set value [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {![string is double -strict $value]} {
+    error "no slew at $pin_name"
+  }
+  return $value
+}
+
+# Sets the leads and writes them to a report. Returns the number of cells
+# whose master changed.
+proc set_macro_leads {round} {
+  global cts
+  set target $cts(macro_lead)
+  set groups [dict create]
+  foreach inst [macro_instances] {
+    set pin [$inst findITerm $cts(macro_pin)]
+    set driver [driver_of [$pin getNet]]
+    if {![string match *dbITerm* $driver]
+        || ![string match macro_clock_pin_* [[$driver getInst] getName]]} {
+      error "the clock pin of macro [plain_name $inst] has no pin buffer"
+    }
+    set buffer [$driver getInst]
+    set root [macro_root_above $buffer]
+    unset_dont_touch [$buffer getName]
+    unset_dont_touch [$root getName]
+    dict lappend groups [$root getName] \
+      [list $inst $buffer [neighbour_mean $inst] [arrival [plain_name $inst]/$cts(macro_pin)] \
+            [[$buffer getMaster] getName]]
+  }
+
+  set changed 0
+  set rows {}
+  dict for {root_name members} $groups {
+    set root [[block] findInst $root_name]
+    set root_before [[$root getMaster] getName]
+    set best {}
+    foreach root_cell $cts(macro_root_cells) {
+      $root swapMaster [master_of $root_cell]
+      set choice {}
+      foreach member $members {
+        lassign $member inst buffer mean
+        set pin [plain_name $inst]/$cts(macro_pin)
+        set pick {}
+        foreach pin_cell $cts(macro_pin_cells) {
+          $buffer swapMaster [master_of $pin_cell]
+          if {[macro_pin_slew $pin] > $cts(macro_pin_slew)} continue
+          set miss [expr {abs($mean - [arrival $pin] - $target)}]
+          if {$pick eq "" || $miss < [lindex $pick 1]} {
+            set pick [list $pin_cell $miss]
+          }
+        }
+        if {$pick eq ""} {
+          error "no cell of cts(macro_pin_cells) keeps the slew at $pin within $cts(macro_pin_slew) ps"
+        }
+        $buffer swapMaster [master_of [lindex $pick 0]]
+        lappend choice [lindex $pick 0]
+      }
+      set worst 0.0
+      foreach member $members {
+        lassign $member inst buffer mean
+        set miss [expr {abs($mean - [arrival [plain_name $inst]/$cts(macro_pin)] - $target)}]
+        set worst [expr {max($worst, $miss)}]
+      }
+      if {$best eq "" || $worst < [lindex $best 2]} {
+        set best [list $root_cell $choice $worst]
+      }
+    }
+    lassign $best root_cell choice worst
+    $root swapMaster [master_of $root_cell]
+    if {$root_cell ne $root_before} {
+      incr changed
+    }
+    foreach member $members pin_cell $choice {
+      lassign $member inst buffer mean before buffer_before
+      $buffer swapMaster [master_of $pin_cell]
+      if {$pin_cell ne $buffer_before} {
+        incr changed
+      }
+    }
+    foreach member $members {
+      lassign $member inst buffer mean before buffer_before
+      set pin [plain_name $inst]/$cts(macro_pin)
+      lappend rows [list $root_name $root_before $root_cell [plain_name $inst] \
+        [$buffer getName] $buffer_before [[$buffer getMaster] getName] \
+        [expr {$mean - $before}] [expr {$mean - [arrival $pin]}] [macro_pin_slew $pin]]
+    }
+  }
+
+  # The hand-built cells stay out of repair
+  dict for {root_name members} $groups {
+    set_dont_touch $root_name
+    foreach member $members {
+      set_dont_touch [[lindex $member 1] getName]
+    }
+  }
+
+  set record [open [report_file eco_$round.leads] w]
+  puts $record "Macro leads on the extracted wires, round $round, latest arrivals over the corners loaded"
+  puts $record [format "lead wanted %.1f ps, clock pin slew at most %.1f ps" $target $cts(macro_pin_slew)]
+  puts $record ""
+  puts $record [format "%-20s %-22s %-22s %-56s %-20s %-22s %-22s %8s %8s %8s" \
+    group "root before" "root now" macro "pin buffer" "before" "now" "lead was" "lead now" "slew"]
+  foreach row $rows {
+    puts $record [format "%-20s %-22s %-22s %-56s %-20s %-22s %-22s %8.1f %8.1f %8.1f" {*}$row]
+  }
+  close $record
+  set low 1e9
+  set high -1e9
+  foreach row $rows {
+    set lead [lindex $row 8]
+    set low [expr {min($low, $lead)}]
+    set high [expr {max($high, $lead)}]
+  }
+  puts [format "eco %s: %d cells changed, leads %.1f to %.1f ps" $round $changed $low $high]
+  return $changed
+}
+
+set_macro_leads leads1
+
+# ============================================================================
 # Timing
 # ============================================================================
 
@@ -131,6 +284,26 @@ proc route_changes {before round} {
 }
 
 lassign [route_changes $before timing] nets_routed cells_added
+
+# The second round reads the leads on the wires as routed after the first
+# and repairs the hold that a later macro clock takes from its inputs
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/eco_leads.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $layout_dir/eco_leads.spef
+}
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+if {[set_macro_leads leads2] > 0} {
+  repair_timing -hold -hold_margin $timing(hold_margin)
+  detailed_placement
+  check_placement -verbose
+  connect_supplies
+}
+lassign [route_changes $before leads2] nets cells
+incr nets_routed $nets
+incr cells_added $cells
 
 # ============================================================================
 # Limits on the routed wires

@@ -242,7 +242,8 @@ droute: $(DROUTE_DEF)
 # ECO on the routed design
 # ============================================================================
 
-$(eval $(call stage_hash,eco,$$(PNR_ID),$(DROUTE_DEF) $(LAYOUT_SDC) $(ROUTED_COMMON) flow/eco.tcl))
+$(eval $(call stage_hash,eco,$$(PNR_ID),$(DROUTE_DEF) $(LAYOUT_SDC) $(ROUTED_COMMON) flow/netlist.tcl \
+  flow/eco.tcl))
 
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/eco.sha256
 	$(call run_pnr,eco,flow/eco.tcl,ROUTE_HOOK=$(ROUTE_HOOK))

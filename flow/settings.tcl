@@ -194,6 +194,14 @@ set cts(macro_root_cells)  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_
                             BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
                             BUFx16f_ASAP7_75t_R}
 
+# Macro leads set again on the routed wires (routed stage): the cells that a
+# pin buffer may take, and the most slew at a macro's clock pin at the slow
+# corner, which keeps it near 50 ps at the typical one
+set cts(macro_pin_cells)   {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+                            BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                            BUFx8_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set cts(macro_pin_slew)    60.0      ;# ps
+
 # Unit clock gates at the mean of their sinks (um)
 set cts(unit_gates) {
   {u_fft_link/u_unit_gate.u_icg}                111.0   84.4
