@@ -38,7 +38,7 @@ of the top-level testbench (``+test=NAME``); run records are in runs/.
    R11   minor     The die estimate left too little room for the cells          The die is sized from the first synthesis                         first floorplan (runs/)
    R12   minor     Macro access time was stated without its derate              218 ps from Liberty, 240 ps with the 10% derate                   plan section 10
    R13   minor     Macro hold at FF has about 10 ps of margin                   Hold into the macros is reported at FF after the clock tree      clock report at SS, TT and FF, ``make
-                                                                                                                                                 clock-report`` (run 018)
+                                                                                                                                                 clock-report`` (run 019)
    C1    serious   Gathering grid B with its own offset weights after the       Gather uses grid A's footprint, weights and derivatives on both   model test against a direct Ewald sum
                    phase factor evaluates the field half a cell off             grids (plan section 3.2)
    C2    serious   After a core reset alone during spread the input FIFO        After a core reset particles are discarded and transform and     ``core_reset``

@@ -44,6 +44,8 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off PASS
    018   f92face     whole          +33.1      0         +10.9    0         0      14,848      107,430
                      sign-off PASS
+   019   69c1ffa     whole          +33.1      0         +10.9    0         0      14,859      107,430
+                     sign-off PASS
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -75,3 +77,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 016_signoff.rst: limit repair on the routed wires, the overflow attempts, and SIGNOFF PASS from a clean checkout
 * 017_signoff.rst: where the overflow lay, the changes that removed it, the deeper clock tree, and SIGNOFF PASS from a clean checkout
 * 018_signoff.rst: macro trees built by the flow, the clock tree in three layouts of the same RTL, and SIGNOFF PASS from a clean checkout
+* 019_signoff.rst: macro leads set again on the routed wires, and SIGNOFF PASS from a clean checkout

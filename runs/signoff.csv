@@ -6,7 +6,7 @@ pme,bench_kspace_cycles_per_point,1
 pme,bench_load_end_ns,47117.8
 pme,bench_load_start_ns,2599.05
 pme,bench_spread_cycles_per_particle,32
-pme,cell_area_um2,14848.2
+pme,cell_area_um2,14858.7
 pme,core_area_um2,60366.4
 pme,die_area_um2,60529.2
 pme,excepted_endpoints,34168
@@ -14,8 +14,8 @@ pme,exceptions,5
 pme,hold_slack_ns,0.010883
 pme,max_delays_ns,10.9375
 pme,period_ns,0.9375
-pme,power_mw,134.791
-pme,setup_slack_ns,0.03308
+pme,power_mw,134.818
+pme,setup_slack_ns,0.033089
 pme,synth_cells,107430
 pme,timed_endpoints,86982
-pme,wire_length_um,1.14549e+06
+pme,wire_length_um,1.14604e+06
