@@ -70,7 +70,9 @@ antenna, levels and faults not applicable. It took 47.2 minutes. Commit
 69c1ffa is release 1.3 (tag v1.3).
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
-69c1ffa, 9 steps of 9 in 884 s, while the release run went on beside it.
+69c1ffa, 9 steps of 9 in 884 s, while the release run went on beside it,
+and on a clean clone of commit fa92b62, which adds this record, 9 steps of 9
+in 1,129 s.
 
 2 Macro leads
 =============
