@@ -79,13 +79,14 @@ $(eval $(call equiv_rule,placed,$(PLACED_NETLIST)))
 # Bench
 # ============================================================================
 
-BENCH_DIR   := build/bench_runs
-BENCH_LANES := 1 4
+BENCH_DIR    := build/bench_runs
+BENCH_LANES  := 1 4
+BENCH_DESIGN := design.json
 
 .PHONY: bench bench-lanes
 
 bench:
-	$(PYTHON) tools/bench_runs.py --sim $(SIM) --out $(BENCH_DIR)
+	$(PYTHON) tools/bench_runs.py --sim $(SIM) --design $(BENCH_DESIGN) --out $(BENCH_DIR)
 
 # The top elaborated at the other legal lane counts, each against cases the
 # model writes at that count. Every count runs even when one fails.
@@ -93,6 +94,6 @@ bench-lanes:
 	@status=0; \
 	for lanes in $(BENCH_LANES); do \
 	  echo "bench, lanes per grid $$lanes"; \
-	  $(PYTHON) tools/bench_runs.py --sim $(SIM) --lanes $$lanes --out $(BENCH_DIR)/lanes$$lanes || status=1; \
+	  $(PYTHON) tools/bench_runs.py --sim $(SIM) --design $(BENCH_DESIGN) --lanes $$lanes --out $(BENCH_DIR)/lanes$$lanes || status=1; \
 	done; \
 	exit $$status
