@@ -363,6 +363,112 @@ hold at any ratio. The core sees the request within 3 clk cycles, the bound
 on the length of the handshake counts each clock's own cycles, and the 8 edges
 before ``net_in_ready`` rises hold even with no delay in the core.
 
+6.3 ECO 1: any clock ratio
+--------------------------
+
+ECO 1 changes the network reset handshake of release 1.3 so that the reset
+rules hold at every ratio N/T from 1/8 to 8. Ports, pins, FIFOs and the
+effects of each reset are unchanged. The rules of both releases are compared
+below, and sections 6.1 and 6.2 stay as the rules of release 1.3.
+
+.. table:: Reset rules of release 1.3 and of ECO 1
+
+   ==========================  =============================  ==================================
+   Rule                        Release 1.3                    ECO 1
+   ==========================  =============================  ==================================
+   Clock ratio N/T             1.25 to 2                      1/8 to 8
+   ``rst_n`` alone             4 clk cycles                   4 clk cycles plus 4 net_clk cycles
+   ``net_rst_n`` alone         4 net_clk cycles               4 net_clk cycles
+   Both at power-up            low within 2 clk cycles of     low together for at least 4 clk
+                               each other, each held for      cycles plus 4 net_clk cycles
+                               its minimum length
+   Request                     raised at the first edge at    the same while the acknowledge is
+                               which ``net_rst_n`` is seen    seen low, which it is but in the
+                               low                            release phase, and otherwise at
+                                                              the first edge at which it is
+   Acknowledge at power-up     known once the request is      low from the first clk edge at
+                               known in the core              which ``rst_n`` is seen low
+   Core off both FIFOs         from at most 3 clk cycles      the same
+                               after the request rises
+   ``net_in_ready`` and        low from the first edge at     the same
+   ``net_out_valid``           which ``net_rst_n`` is seen
+                               low until the handshake ends
+   ``net_in_ready`` after      low at each of the first 8     the same
+   ``net_rst_n`` rises         edges at which it is seen high
+   Handshake length            120 clk plus 12 net_clk        123 clk plus 16 net_clk cycles
+                               cycles after the later reset   after the later reset rises
+                               rises
+   ==========================  =============================  ==================================
+
+The handshake has four phases on the network side. In the request phase the
+request is high and the network side waits for the acknowledge. The cleared
+phase lasts one cycle and clears the network pointers. In the release phase
+the request is low and the network side waits for the acknowledge to fall,
+after which the ports open. The core raises the acknowledge once it has ended
+its phase, or at once while its reset is high, and drops it when it sees the
+request low, as in release 1.3.
+
+A network reset in the request or cleared phase does not restart the
+handshake. The request is still high, the pointers are cleared or about to be,
+no port has opened, and the acknowledge that is still high answers the
+request, so the network pointers are cleared again once the reset ends. The
+request rises only while the acknowledge is seen low, so a network reset in
+the release phase keeps the request low until the acknowledge is seen low,
+because the core may still hold the acknowledge of the request that has just
+fallen. The request then rises again, whether or not the
+reset has ended, and a whole handshake follows. The acknowledge register is
+held low while ``rst_n`` is low. Like ``net_rst_n`` for the request, ``rst_n``
+thus reaches the acknowledge register at the pin, without the core reset
+register between.
+
+The limits of ECO 1 are derived below. Every synchronizer has two stages, and
+a signal that changes just after an edge is taken by the second edge after the
+change, so a synchronizer passes it within 2 cycles plus 1 for the phase.
+
+- *Stale acknowledge.* The request rises only while the acknowledge is seen
+  low. The core drops the acknowledge only after it has seen the request low,
+  and raises it again only after it has seen the request high, so an
+  acknowledge seen high after the request has risen answers that request at
+  any ratio. Release 1.3 raised the request at once and relied on 3 T < 4 N
+  instead.
+- *Core reset alone, 4 clk plus 4 net_clk cycles.* A core reset that begins
+  just after the core has raised the acknowledge can let the network side see
+  that acknowledge, pass through the cleared phase, lower the request and then
+  see the acknowledge low, held so by ``rst_n``. The request falls at most 4
+  net_clk cycles after the acknowledge rose. The core must see it low before
+  the first clk edge at which ``rst_n`` is seen high, or it would raise the
+  acknowledge again while the ports are open. It sees the fall within 3 clk
+  cycles, so the reset must last 3 clk cycles plus 4 net_clk cycles, and 4 clk
+  cycles plus 4 net_clk cycles leave one clk cycle to spare. The 4 clk cycles
+  of release 1.3 are kept for the core reset register.
+- *Network reset alone, 4 net_clk cycles.* The request, once raised, is held
+  until the acknowledge is seen, whatever the length of the reset, so the
+  handshake adds nothing to the 4 cycles of the port and reset registers.
+- *Power-up, 4 clk plus 4 net_clk cycles together.* The link state that
+  ``net_rst_n`` gives depends on whether the acknowledge is seen high, so it is
+  known only once the acknowledge is. From the start of the overlap, the
+  acknowledge is known within 1 clk cycle, the network synchronizer passes it
+  within 3 net_clk cycles, and the request is known at that edge. The core sees
+  the request within 3 clk cycles more, that is within 4 clk cycles plus 3
+  net_clk cycles, and its reset register is still high 1 clk cycle after the
+  overlap ends. An overlap of 4 clk cycles plus 4 net_clk cycles covers this
+  with a net_clk cycle to spare. The network side first reads the acknowledge 2
+  net_clk cycles after ``net_rst_n`` rises, and by then it has been known for
+  at least 3 net_clk cycles. An overlap of 4 cycles of the slower clock alone
+  would not do: at N/T = 1 with the network reset asserted first, the request
+  reaches the core 2 clk cycles after the core reset register falls.
+- *Handshake length, 123 clk plus 16 net_clk cycles.* A network reset in the
+  release phase raises the request again once the acknowledge is seen low.
+  The request fell before the reset began, the core drops the acknowledge
+  within 3 clk cycles of that, and the network side sees it low within 4
+  net_clk cycles more. The reset lasts at least 4 net_clk cycles, so the
+  request rises at most 3 clk cycles after ``net_rst_n`` rises, where in
+  release 1.3 it rose at least 4 net_clk cycles before. The bound of release
+  1.3 grows by those 3 clk cycles and 4 net_clk cycles.
+- *Clock ratio.* No derivation above compares a count of one clock with a
+  count of the other, so the rules hold at any ratio. The bench checks them at
+  N/T of 1/8, 0.75, 1.0, 1.33, 2.5 and 8.
+
 7 Scan
 ======
 
