@@ -19,6 +19,7 @@ parser.add_argument("--lanes", type=int, default=None)
 parser.add_argument("--runs", nargs="*", default=None)
 parser.add_argument("--timeout", type=int, default=600)
 parser.add_argument("--plusargs", nargs="*", default=[])
+parser.add_argument("--extra-runs", default=None)
 arguments = parser.parse_args()
 
 design = json.loads(pathlib.Path(arguments.design).read_text())
@@ -57,8 +58,11 @@ for macro in ("fakeram_256x64", "fakeram_256x128", "ICGx1_ASAP7_75t_R"):
     models.append(f"tb/models/{macro}.sv")
 sources = models + rtl_files + list(bench["files"])
 
-# Runs
-runs = bench["plusargs"]
+# Runs, and those of an extra bench of the same top, one line each
+runs = list(bench["plusargs"])
+if arguments.extra_runs:
+    lines = pathlib.Path(arguments.extra_runs).read_text().splitlines()
+    runs += [line.strip() for line in lines if line.strip() and not line.startswith("#")]
 if arguments.runs:
     runs = [run for run in runs if any(f"test={name}" in run.split() or f"+test={name}" in run.split() for name in arguments.runs)]
 

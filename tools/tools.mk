@@ -82,11 +82,13 @@ $(eval $(call equiv_rule,placed,$(PLACED_NETLIST)))
 BENCH_DIR    := build/bench_runs
 BENCH_LANES  := 1 4
 BENCH_DESIGN := design.json
+BENCH_EXTRA  :=
+BENCH_ARGS    = --design $(BENCH_DESIGN) $(if $(BENCH_EXTRA),--extra-runs $(BENCH_EXTRA))
 
 .PHONY: bench bench-lanes
 
 bench:
-	$(PYTHON) tools/bench_runs.py --sim $(SIM) --design $(BENCH_DESIGN) --out $(BENCH_DIR)
+	$(PYTHON) tools/bench_runs.py --sim $(SIM) $(BENCH_ARGS) --out $(BENCH_DIR)
 
 # The top elaborated at the other legal lane counts, each against cases the
 # model writes at that count. Every count runs even when one fails.
@@ -94,6 +96,6 @@ bench-lanes:
 	@status=0; \
 	for lanes in $(BENCH_LANES); do \
 	  echo "bench, lanes per grid $$lanes"; \
-	  $(PYTHON) tools/bench_runs.py --sim $(SIM) --design $(BENCH_DESIGN) --lanes $$lanes --out $(BENCH_DIR)/lanes$$lanes || status=1; \
+	  $(PYTHON) tools/bench_runs.py --sim $(SIM) $(BENCH_ARGS) --lanes $$lanes --out $(BENCH_DIR)/lanes$$lanes || status=1; \
 	done; \
 	exit $$status
