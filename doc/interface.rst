@@ -393,8 +393,9 @@ below, and sections 6.1 and 6.2 stay as the rules of release 1.3.
    ``net_in_ready`` and        low from the first edge at     the same
    ``net_out_valid``           which ``net_rst_n`` is seen
                                low until the handshake ends
-   ``net_in_ready`` after      low at each of the first 8     the same
-   ``net_rst_n`` rises         edges at which it is seen high
+   ``net_in_ready`` after      low at each of the first 8     the same for a network reset
+   ``net_rst_n`` rises         edges at which it is seen high  alone, and not kept when a core
+                                                              reset falls in its handshake
    Handshake length            120 clk plus 12 net_clk        123 clk plus 16 net_clk cycles
                                cycles after the later reset   after the later reset rises
                                rises
@@ -404,9 +405,11 @@ The handshake has four phases on the network side. In the request phase the
 request is high and the network side waits for the acknowledge. The cleared
 phase lasts one cycle and clears the network pointers. In the release phase
 the request is low and the network side waits for the acknowledge to fall,
-after which the ports open. The core raises the acknowledge once it has ended
-its phase, or at once while its reset is high, and drops it when it sees the
-request low, as in release 1.3.
+after which the ports open. The core side neither clears its pointers nor
+acknowledges while the ``rst_n`` pin is low. Otherwise it raises the
+acknowledge once it has ended its phase, or at once while its core reset
+register is still high, and drops it when it sees the request low, as in
+release 1.3.
 
 A network reset in the request or cleared phase does not restart the
 handshake. The request is still high, the pointers are cleared or about to be,
@@ -416,10 +419,17 @@ request rises only while the acknowledge is seen low, so a network reset in
 the release phase keeps the request low until the acknowledge is seen low,
 because the core may still hold the acknowledge of the request that has just
 fallen. The request then rises again, whether or not the
-reset has ended, and a whole handshake follows. The acknowledge register is
-held low while ``rst_n`` is low. Like ``net_rst_n`` for the request, ``rst_n``
-thus reaches the acknowledge register at the pin, without the core reset
-register between.
+reset has ended, and a whole handshake follows. Like ``net_rst_n`` for the request,
+``rst_n`` reaches the acknowledge register and the core-side pointer clear at
+the pin, without the core reset register between.
+
+A core reset that begins during a handshake holds the acknowledge low. In the
+request phase the network side then waits for the core reset to end. In the
+cleared and release phases it can see the acknowledge fall before the core has
+seen the request low, and open its ports early. Both FIFOs were emptied in the
+cleared phase and the core is held by its reset, so no record is lost or
+repeated, but the 8 edges of the table are not kept. When both resets are
+applied after power-up, each must last its own minimum length.
 
 The limits of ECO 1 are derived below. Every synchronizer has two stages, and
 a signal that changes just after an edge is taken by the second edge after the
@@ -430,7 +440,9 @@ change, so a synchronizer passes it within 2 cycles plus 1 for the phase.
   and raises it again only after it has seen the request high, so an
   acknowledge seen high after the request has risen answers that request at
   any ratio. Release 1.3 raised the request at once and relied on 3 T < 4 N
-  instead.
+  instead. In the bench its fault showed at N/T of 0.4 and below, and not
+  from 0.45 up, because the core sees the short low request through its
+  synchronizer unless the new request rises within about 2 clk cycles.
 - *Core reset alone, 4 clk plus 4 net_clk cycles.* A core reset that begins
   just after the core has raised the acknowledge can let the network side see
   that acknowledge, pass through the cleared phase, lower the request and then

@@ -455,6 +455,17 @@ before it is read. The pin also gives the link state a known value from the
 first edge after power-up, and the core sees the request within 3 clk cycles,
 before a core reset of minimum length ends.
 
+That argument compares net_clk cycles with clk cycles and holds only for N/T
+between 1.25 and 2 (PME Force Unit: Interface Specification, section 6.2). ECO 1
+removes the comparison (section 6.3 of the same). The request rises only while
+the acknowledge is seen low, so a reset in the release phase holds it low until
+then, and a register of its own (``link_rearm``) raises it once the
+acknowledge has fallen. The core side neither clears its pointers nor
+acknowledges while the ``rst_n`` pin is low, which makes the acknowledge known
+at power-up. The change is one register on chain 8 and nine gates in
+``net_rx``, placed beside the link state and the acknowledge registers of
+release 1.3's routed database by ``eco/layout.tcl``.
+
 The interval between two ``acc_valid`` strobes is at least 11 cycles, because
 the force unit shares one 32x32 multiplier. The k-space unit's latency is five
 cycles, and ``tx_valid`` follows ``tx_read`` by three cycles. The accumulators

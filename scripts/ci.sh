@@ -31,9 +31,10 @@ step() {
 
 # Sign-off prints PARTIAL for a clean --only or --early run
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/pme.toml "$@" -j "$JOBS" --out "$out" | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" -j "$JOBS" --out "$out" | tee "$out.log"
   tail -n 1 "$out.log" | grep -q '^SIGNOFF PARTIAL'
 }
 
@@ -44,8 +45,12 @@ step cell-cases   make check-cells-cases
 # Specification, bench and mutants; the corners need the derived Liberty
 mkdir -p build/signoff
 step lib          make lib
-step signoff-function signoff_step build/signoff/ci --only lock,design,bench,coverage,mutants
+step signoff-function signoff_step signoff/pme.toml build/signoff/ci --only lock,design,bench,coverage,mutants
 step bench-lanes  make bench-lanes
+
+# ECO 1: the patched RTL and bench
+step eco-sources  make eco-sources
+step eco-function signoff_step signoff/pme_eco1.toml build/signoff/ci-eco --only lock,design,bench
 
 # Flow through global placement
 step flow         make ci-flow
@@ -53,7 +58,7 @@ step equiv-placed make equiv-placed
 step cells-placed make check-cells
 
 # Constraints and taps on the placed design
-step signoff-early signoff_step build/signoff/ci-early --early build/layout/pme_placed.def
+step signoff-early signoff_step signoff/pme.toml build/signoff/ci-early --early build/layout/pme_placed.def
 
 echo "ci: ${failures[*]:-no failure}"
 echo "$passed passed, $failed failed"
