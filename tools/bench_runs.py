@@ -10,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--sim", default="poppy")
@@ -58,11 +59,16 @@ for macro in ("fakeram_256x64", "fakeram_256x128", "ICGx1_ASAP7_75t_R"):
     models.append(f"tb/models/{macro}.sv")
 sources = models + rtl_files + list(bench["files"])
 
-# Runs, and those of an extra bench of the same top, one line each
+# Runs, and those of the extra benches of the same top in a sign-off
+# configuration
 runs = list(bench["plusargs"])
 if arguments.extra_runs:
-    lines = pathlib.Path(arguments.extra_runs).read_text().splitlines()
-    runs += [line.strip() for line in lines if line.strip() and not line.startswith("#")]
+    configuration = tomllib.loads(pathlib.Path(arguments.extra_runs).read_text())
+    extra = [entry for entry in configuration.get("extra_bench", []) if entry.get("top") == bench["top"]]
+    if not extra:
+        sys.exit(f"bench: {arguments.extra_runs} has no extra bench of {bench['top']}")
+    for entry in extra:
+        runs += entry["plusargs"]
 if arguments.runs:
     runs = [run for run in runs if any(f"test={name}" in run.split() or f"+test={name}" in run.split() for name in arguments.runs)]
 
