@@ -53,7 +53,62 @@ of the top-level testbench (``+test=NAME``); run records are in runs/.
                    not be told from new ones                                    and writes no unfinished force
    ====  ========  ===========================================================  ===============================================================  ==========================================
 
-2 Findings from the reference model
+2 ECO 1
+=======
+
+The plan of ECO 1 was reviewed before its RTL was written (E1, E2). Its
+rules in the specification (PME Force Unit: Interface Specification, section
+6.3) were then reviewed, while the RTL was written, by a reviewer who had only
+the requirements, the plan and the specification, and who worked the cases
+cycle by cycle and in a small two-clock model of the handshake (E6 to E9).
+The ECO's bench found E4 and E5, and the derivation of the power-up rule E3.
+The findings are listed below with the run that covers each. Runs are
+``+test=NAME`` runs of the ECO's bench, with the clock ratio N/T as
+``+ratio``.
+
+.. table:: Findings on ECO 1
+
+   ====  ========  ===========================================================  ===============================================================  ==========================================
+   No.   Severity  Failing case                                                 Fix                                                              Covered by
+   ====  ========  ===========================================================  ===============================================================  ==========================================
+   E1    serious   A second network reset inside a handshake deadlocked the     A reset before the release phase does not restart the            ``second_reset`` at 1/8 and 8, network
+                   first plan: in the last cycle of the cleared phase it kept   handshake; in the release phase the request stays low until the  reset at every edge of the handshake
+                   the request high, and at N/T = 1/8 a one-cycle low request   acknowledge is seen low, and ``link_rearm`` raises it then       (run 020)
+                   was missed by the core's synchronizer
+   E2    serious   Resets that merely overlap at power-up are not enough at     Both resets low together at power-up, and the acknowledge held   ``power_up`` at 1/8 and 8, either reset
+                   the ratio ends: at 8 the core leaves reset before it sees    low while the ``rst_n`` pin is low, so that it is known from     asserted and released last, random
+                   the request, at 1/8 the network side reads an unknown        the pin's first edge                                             starts; four-state reset check at both
+                   acknowledge                                                                                                                   ends on RTL and netlists (run 020)
+   E3    serious   With the release-phase rule the link state is known at       The overlap is 4 clk cycles plus 4 net_clk cycles (section 6.3)  four-state reset check with the overlap
+                   power-up only once the acknowledge is known, so an overlap                                                                    at exactly that length, both ratio ends
+                   of 4 cycles of the slower clock alone lets the request                                                                        (run 020)
+                   reach the core 2 clk cycles after its reset ends at N/T = 1
+   E4    serious   A core reset that began in the cleared or release phase      The core side neither clears its pointers nor acknowledges       ``second_reset`` with a core reset in
+                   held the acknowledge low, the ports opened, and at N/T =     while ``rst_n`` is low, and the core reset lasts 4 clk plus 4    each clk cycle of a network handshake,
+                   1/8 the core still cleared its pointers for a cycle while    net_clk cycles; the 8-edge rule holds for a network reset alone  at 1/8, 1.33 and 8 (run 020)
+                   they were open
+   E5    minor     The plan's condition for the stale acknowledge of release    The bench runs it at 0.375 and 1/8, where release 1.3 fails      ``second_reset`` at 0.375 (run 020)
+                   1.3, 3 T < 4 N, is not where it fails: the fault showed at
+                   N/T of 0.4 and below, not at 0.45 to 0.75
+   E6    serious   A network reset in the cleared phase, overlapping a core     The link returns to the request phase and waits for the          no directed bench case; the assertion
+                   reset that held the acknowledge low, let the network side    acknowledge to be seen high again after its reset register       that no acknowledge rises while the
+                   open on that low acknowledge, and at N/T = 1/8 a following   falls. The RTL did so already; section 6.3 now states it         ports are open runs in every bench run
+                   network reset then took a stale acknowledge and corrupted                                                                     (run 020)
+                   the input FIFO (reviewer's reading of the first text)
+   E7    minor     A core reset ends a release phase early, so net_in_ready     The 8-edge rule is stated for a network reset alone, and both    ``second_reset`` with a core reset at
+                   can rise at the 7th edge after ``net_rst_n`` rises; a core   effects of a core reset on a running handshake are in section    1.33 and 8 (run 020)
+                   reset in the request phase holds the handshake               6.3
+   E8    minor     A record taken at the edge before the reset can still be     Section 6.3 states that such a record may be applied or          not testable in RTL simulation, as the
+                   applied, since its pointer and the request cross in          discarded                                                        pointer and request resolve apart only
+                   separate synchronizers (release 1.3 too)                                                                                      in metastable silicon
+   E9    minor     The plan's text disagrees with section 6.3: the power-up     Section 6.3 rules. Each directed case runs with the legal        run 020, section 2
+                   overlap is the sum of the two counts; the link state is      stimulus of the release under test, and case A at 0.375 and
+                   known only once the acknowledge is; a core reset does end    1/8
+                   or hold a flush; the two power-up cases cannot fail on
+                   release 1.3 and pass on the ECO with one stimulus
+   ====  ========  ===========================================================  ===============================================================  ==========================================
+
+3 Findings from the reference model
 ===================================
 
 The physics test of the reference model (``python3 model/test_model.py``)

@@ -394,8 +394,8 @@ below, and sections 6.1 and 6.2 stay as the rules of release 1.3.
    ``net_out_valid``           which ``net_rst_n`` is seen
                                low until the handshake ends
    ``net_in_ready`` after      low at each of the first 8     the same for a network reset
-   ``net_rst_n`` rises         edges at which it is seen high  alone, and not kept when a core
-                                                              reset falls in its handshake
+   ``net_rst_n`` rises         edges at which it is seen      alone, and not kept when a core
+                               high                           reset falls in its handshake
    Handshake length            120 clk plus 12 net_clk        123 clk plus 16 net_clk cycles
                                cycles after the later reset   after the later reset rises
                                rises
@@ -412,9 +412,11 @@ register is still high, and drops it when it sees the request low, as in
 release 1.3.
 
 A network reset in the request or cleared phase does not restart the
-handshake. The request is still high, the pointers are cleared or about to be,
-no port has opened, and the acknowledge that is still high answers the
-request, so the network pointers are cleared again once the reset ends. The
+handshake. The request stays high, the link returns to the request phase, and
+once the reset register has fallen the network side waits for the acknowledge
+to be seen high again, so an acknowledge seen before the reset does not count.
+An acknowledge that is still high answers at once, and the network pointers
+are cleared again. The
 request rises only while the acknowledge is seen low, so a network reset in
 the release phase keeps the request low until the acknowledge is seen low,
 because the core may still hold the acknowledge of the request that has just
@@ -429,7 +431,10 @@ cleared and release phases it can see the acknowledge fall before the core has
 seen the request low, and open its ports early. Both FIFOs were emptied in the
 cleared phase and the core is held by its reset, so no record is lost or
 repeated, but the 8 edges of the table are not kept. When both resets are
-applied after power-up, each must last its own minimum length.
+applied after power-up, each must last its own minimum length. A record taken
+at the edge before the first edge at which ``net_rst_n`` is seen low may be
+applied or discarded, because its write pointer and the request cross in
+separate synchronizers, and this holds for release 1.3 as well.
 
 The limits of ECO 1 are derived below. Every synchronizer has two stages, and
 a signal that changes just after an edge is taken by the second edge after the
@@ -437,12 +442,12 @@ change, so a synchronizer passes it within 2 cycles plus 1 for the phase.
 
 - *Stale acknowledge.* The request rises only while the acknowledge is seen
   low. The core drops the acknowledge only after it has seen the request low,
-  and raises it again only after it has seen the request high, so an
-  acknowledge seen high after the request has risen answers that request at
-  any ratio. Release 1.3 raised the request at once and relied on 3 T < 4 N
-  instead. In the bench its fault showed at N/T of 0.4 and below, and not
-  from 0.45 up, because the core sees the short low request through its
-  synchronizer unless the new request rises within about 2 clk cycles.
+  or while ``rst_n`` is low, and raises it again only while it sees the request
+  high, so an acknowledge seen high after the request has risen answers that
+  request at any ratio. Release 1.3 raised the request at once and relied on 3 T < 4 N
+  instead. A core that saw the old request low drops that acknowledge within
+  2 clk cycles of the new request's rise, so the fault can occur where
+  2 T > 4 N. In the bench it showed at N/T of 0.4 and below.
 - *Core reset alone, 4 clk plus 4 net_clk cycles.* A core reset that begins
   just after the core has raised the acknowledge can let the network side see
   that acknowledge, pass through the cleared phase, lower the request and then
@@ -464,21 +469,23 @@ change, so a synchronizer passes it within 2 cycles plus 1 for the phase.
   the request within 3 clk cycles more, that is within 4 clk cycles plus 3
   net_clk cycles, and its reset register is still high 1 clk cycle after the
   overlap ends. An overlap of 4 clk cycles plus 4 net_clk cycles covers this
-  with a net_clk cycle to spare. The network side first reads the acknowledge 2
-  net_clk cycles after ``net_rst_n`` rises, and by then it has been known for
-  at least 3 net_clk cycles. An overlap of 4 cycles of the slower clock alone
-  would not do: at N/T = 1 with the network reset asserted first, the request
-  reaches the core 2 clk cycles after the core reset register falls.
+  with 1 clk cycle and 1 net_clk cycle to spare. An overlap of 4 cycles of the
+  slower clock alone would not do. At N/T = 1 with the network reset asserted
+  first, the core's request synchronizer still holds an unknown value when
+  the acknowledge register first loads from it after ``rst_n`` rises, and the
+  network side can take that unknown acknowledge.
 - *Handshake length, 123 clk plus 16 net_clk cycles.* A network reset in the
   release phase raises the request again once the acknowledge is seen low.
   The request fell before the reset began, the core drops the acknowledge
   within 3 clk cycles of that, and the network side sees it low within 4
-  net_clk cycles more. The reset lasts at least 4 net_clk cycles, so the
+  net_clk cycles more, 3 through its synchronizer and 1 for the link state
+  register. The reset lasts at least 4 net_clk cycles, so the
   request rises at most 3 clk cycles after ``net_rst_n`` rises, where in
   release 1.3 it rose at least 4 net_clk cycles before. The bound of release
   1.3 grows by those 3 clk cycles and 4 net_clk cycles.
 - *Clock ratio.* No derivation above compares a count of one clock with a
-  count of the other, so the rules hold at any ratio. The bench checks them at
+  count of the other, so the rules hold at any ratio. The one rule that does
+  not, the 8 edges of the table, is stated for a network reset alone. The bench checks them at
   N/T of 1/8, 0.75, 1.0, 1.33, 2.5 and 8.
 
 7 Scan

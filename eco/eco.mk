@@ -124,12 +124,12 @@ eco_view_check = $(VIEW_ENV) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_DEF=$(ECO_FINAL_DEF
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) \
 	  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_CHECK)/flat_$(corner).tsv) $(ECO_VIEW_CHECK)/pme_view.v
-	$(foreach corner,$(VIEW_CORNERS),$(call eco_view_check,$(corner));)
+	@$(foreach corner,$(VIEW_CORNERS),$(call eco_view_check,$(corner));)
 	$(PYTHON) $(CHECK_VIEWS) check --rtl $(ECO_SRC)/rtl/pme.sv --lef $(COMMITTED_LEF) --lib $(ECO_COMMITTED_LIBS) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/pme_$(mode)_$(corner).sdc)) \
 	  $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(ECO_VIEW_CHECK)/flat_$(corner).tsv \
 	    $(ECO_VIEW_CHECK)/model_$(corner).tsv) --limit $(VIEW_LIMIT_PS)
-	cmp views/pme.lef $(ECO_VIEWS_DIR)/pme.lef && echo "eco-check-views: the LEF equals release 1.3's"
+	@cmp views/pme.lef $(ECO_VIEWS_DIR)/pme.lef && echo "eco-check-views: the LEF equals release 1.3's"
 
 # ============================================================================
 # Own checks on the ECO
@@ -143,7 +143,7 @@ ECO_BENCH_FILES = $$(cat $(ECO_SRC)/bench_files.txt)
 ECO_RESET_RUNS := $(sort $(wildcard eco/reset_runs/*.args))
 
 ECO_CHECK_VARS = $(ECO_SOURCE_VARS) $(ECO_LAYOUT_VARS) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-  BENCH_DESIGN=$(ECO_DESIGN) BENCH_EXTRA=eco/extra_runs.txt BENCH_DIR=$(ECO_DIR)/bench_runs \
+  BENCH_DESIGN=$(ECO_DESIGN) BENCH_EXTRA=signoff/pme_eco1.toml BENCH_DIR=$(ECO_DIR)/bench_runs \
   BENCH_FILES="$(ECO_BENCH_FILES)" \
   SCAN_BENCH=$(ECO_SRC)/tb/checks/scan_shift_tb.sv RESET_BENCH=$(ECO_SRC)/tb/checks/reset_x_tb.sv \
   CELL_NETLISTS="$(ECO_SYNTH) $(ECO_FINAL_V)"

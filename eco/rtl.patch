@@ -73,7 +73,7 @@ diff -ruN a/rtl/net_rx.sv b/rtl/net_rx.sv
  
    always_ff @(posedge clk) begin
      flush_ack <= core_clear;
-@@ -377,8 +392,12 @@
+@@ -377,8 +392,15 @@
      end
    end
  
@@ -85,6 +85,9 @@ diff -ruN a/rtl/net_rx.sv b/rtl/net_rx.sv
 +
 +  // A low request stays low while the acknowledge is seen high
 +  assert property (@(posedge net_clk) !link_request && ack_synced |=> !link_request);
++
++  // No acknowledge raised while the network side has its ports open
++  assert property (@(posedge clk) !flush_ack ##1 flush_ack |-> !port_open);
  
    // No pointer cleared while the other side may still use it
    assert property (@(posedge net_clk) disable iff (link_reset !== 1'b0 || core_reset !== 1'b0) net_clear |-> !core_active);

@@ -56,7 +56,7 @@ In the same checkout, ``signoff run signoff/pme.toml --release --out
 build/signoff/release`` then gave SIGNOFF PASS with 30 checks passed, the
 record check comparing 22 figures with those just recorded, and frozen,
 antenna, levels and faults not applicable. It took 55 minutes. Commit
-0e92522 is release 1.0 (tag v1.0).
+0e92522 is release 1.0.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
 0e92522, 9 steps of 9 in 1,052 s.

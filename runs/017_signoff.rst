@@ -64,7 +64,7 @@ In the same checkout, ``signoff run signoff/pme.toml --release -j 4 --out
 build/signoff/release`` then gave SIGNOFF PASS with 30 checks passed, the
 record check comparing 22 figures with those just recorded, and frozen,
 antenna, levels and faults not applicable. It took 52 minutes. Commit
-fcdc978 is release 1.1 (tag v1.1).
+fcdc978 is release 1.1.
 
 CI (``.ci/run`` with an empty HOME) passed on clean clones of commit
 fcdc978 and of commit cb24655, which adds this record, 9 steps of 9 in

@@ -68,7 +68,7 @@ In the same checkout, ``signoff run signoff/pme.toml --release -j 4 --out
 build/signoff/release`` then gave SIGNOFF PASS with 30 checks passed, the
 record check comparing 22 figures with those just recorded, and frozen,
 antenna, levels and faults not applicable. It took 54.7 minutes. Commit
-f92face is release 1.2 (tag v1.2).
+f92face is release 1.2.
 
 CI (``.ci/run`` with an empty HOME) passed on clean clones of commit
 f92face and of commit 3ff5ee4, which adds this record, 9 steps of 9 in

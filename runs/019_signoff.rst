@@ -67,7 +67,7 @@ In the same checkout, ``signoff run signoff/pme.toml --release -j 4 --out
 build/signoff/release`` then gave SIGNOFF PASS with 30 checks passed, the
 record check comparing 22 figures with those just recorded, and frozen,
 antenna, levels and faults not applicable. It took 47.2 minutes. Commit
-69c1ffa is release 1.3 (tag v1.3).
+69c1ffa is release 1.3.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
 69c1ffa, 9 steps of 9 in 884 s, while the release run went on beside it,

@@ -93,6 +93,40 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ============================================================================
+# Bench runs of the ECO beyond the main bench's twelve
+# ============================================================================
+
+# Directed cases of release 1.3 (second_reset at 0.375, late_request,
+# power_up at 1.0), the second reset in each cycle of a handshake, power-up
+# at both ratio ends, and the reset sweep at the other ratios
+[[extra_bench]]
+top       = "pme_tb"
+files     = ["build/eco/src/tb/net_source.sv", "build/eco/src/tb/force_sink.sv",
+             "build/eco/src/tb/fft_engine.sv", "build/eco/src/tb/pme_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=sweep +ratio=0.125",
+            "+test=sweep +ratio=0.75",
+            "+test=sweep +ratio=1.0",
+            "+test=sweep +ratio=2.5",
+            "+test=sweep +ratio=8",
+            "+test=second_reset +ratio=0.375 +second_kind=network",
+            "+test=second_reset +ratio=0.125 +second_kind=network",
+            "+test=second_reset +ratio=8 +passes=4 +second_kind=network",
+            "+test=second_reset +ratio=0.125 +second_kind=core",
+            "+test=second_reset +second_kind=core",
+            "+test=second_reset +ratio=8 +second_kind=core",
+            "+test=late_request +ratio=8 +assert_last=network +release_last=network",
+            "+test=power_up +ratio=1.0 +assert_last=core +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=core +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=core +release_last=network +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=network +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=network +release_last=network +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=core +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=core +release_last=network +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=network +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=network +release_last=network +verilator+rand+reset+2"]
+
+# ============================================================================
 # Crossings between clk and net_clk
 # ============================================================================
 

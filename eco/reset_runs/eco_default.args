@@ -1,0 +1,2 @@
+# ECO 1 rule at the default ratio
++power_rule=eco
