@@ -87,7 +87,7 @@ diff -ruN a/rtl/net_rx.sv b/rtl/net_rx.sv
 +  assert property (@(posedge net_clk) !link_request && ack_synced |=> !link_request);
 +
 +  // No acknowledge raised while the network side has its ports open
-+  assert property (@(posedge clk) !flush_ack ##1 flush_ack |-> !port_open);
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(flush_ack) |-> !port_open);
  
    // No pointer cleared while the other side may still use it
    assert property (@(posedge net_clk) disable iff (link_reset !== 1'b0 || core_reset !== 1'b0) net_clear |-> !core_active);
