@@ -46,6 +46,10 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      sign-off PASS
    019   69c1ffa     whole          +33.1      0         +10.9    0         0      14,859      107,430
                      sign-off PASS
+   020   012abbb     bench, ECO 1   -          -         -        -         -      -           -
+                     cases
+   021   c03c4d1     ECO 1, whole   +33.1      0         +10.9    0         0      14,860      +10 cells
+                     sign-off PASS
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -78,3 +82,5 @@ figures after repair, at SS for setup and at FF for hold.
 * 017_signoff.rst: where the overflow lay, the changes that removed it, the deeper clock tree, and SIGNOFF PASS from a clean checkout
 * 018_signoff.rst: macro trees built by the flow, the clock tree in three layouts of the same RTL, and SIGNOFF PASS from a clean checkout
 * 019_signoff.rst: macro leads set again on the routed wires, and SIGNOFF PASS from a clean checkout
+* 020_eco1_cases.rst: the ECO 1 cases, which fail on release 1.3 and pass on the ECO, and the faults the ECO's bench found
+* 021_eco1_signoff.rst: the ECO script on release 1.3's database, its frozen check and goals, and the sign-off of both releases from a clean checkout
