@@ -18,8 +18,8 @@ eco-signoff`` rebuilt release 1.3's database, applied the patches, ran the
 ECO script, built the ECO's views and own checks, and ran the sign-off
 command with signoff/pme_eco1.toml and ``--record``. The verdict was
 SIGNOFF PASS: 30 checks passed, frozen and the ECO's ten goals among them, and antenna, levels, faults and record not applicable. ``make eco-signoff`` took 79.9 minutes, of which the sign-off command's mutation check, which also runs the extra bench's 21 runs, took 62 minutes, and exited 0. In the same checkout, ``signoff run signoff/pme_eco1.toml
---release`` gave @VERDICT2@. In a second clean clone of the same commit,
-``make signoff`` signed off release 1.3 and then ECO 1: @VERDICT3@.
+--release`` gave SIGNOFF PASS with 31 checks passed, the record check comparing 22 figures with those just recorded, and antenna, levels and faults not applicable. It took 62.3 minutes. In a second clean clone of the same commit,
+``make signoff`` signed off release 1.3 and then ECO 1: SIGNOFF PASS for release 1.3 (29 checks passed, every own check passing) and SIGNOFF PASS for ECO 1 (30 checks passed), and it exited 0 after 153.9 minutes, with the release run above beside it. Its runs/signoff.csv equals the one committed from the first clone.
 
 2 The ECO script
 ================
