@@ -82,7 +82,7 @@ $(eval $(call equiv_rule,placed,$(PLACED_NETLIST)))
 BENCH_DIR    := build/bench_runs
 BENCH_LANES  := 1 4
 BENCH_DESIGN := design.json
-BENCH_EXTRA  :=
+BENCH_EXTRA  := signoff/pme.toml
 BENCH_ARGS    = --design $(BENCH_DESIGN) $(if $(BENCH_EXTRA),--extra-runs $(BENCH_EXTRA))
 
 .PHONY: bench bench-lanes

@@ -1,2 +1,0 @@
-# ECO 1 rule at the default ratio
-+power_rule=eco
