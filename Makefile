@@ -13,7 +13,7 @@ TOP     := pme
 
 .DELETE_ON_ERROR:
 .PHONY: all lib synth equiv equiv-placed counts check-cells check-cells-cases \
-        bench ci-flow ci signoff signoff-release clean FORCE
+        bench ci-flow ci signoff signoff-record clean FORCE
 
 all: synth
 
@@ -142,9 +142,6 @@ include flow/views.mk
 include checks.mk
 include tools/checks.mk
 
-# ECO 1 on the routed database of release 1.3
-include eco/eco.mk
-
 # ============================================================================
 # CI and cleaning
 # ============================================================================
@@ -155,9 +152,9 @@ ci-flow: $(CI_FLOW_TARGETS)
 ci:
 	scripts/ci.sh
 
-# Rebuild release 1.3 to GDS and the views, run the own checks, the view
+# Rebuild the design to GDS and the views, run the own checks, the view
 # check and the clock report, then the whole sign-off, whose figures are
-# recorded in runs/signoff.csv. ECO 1 follows on the database just built.
+# recorded in runs/signoff.csv, and then the release bars.
 SIGNOFF_JOBS := 4
 
 # The views' sessions are single-threaded, so four run side by side. The
@@ -165,13 +162,12 @@ SIGNOFF_JOBS := 4
 # both have ended.
 VIEW_JOBS := 4
 
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
+signoff: signoff-record
+	signoff run signoff/pme.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release \
+	  > build/signoff/release.log 2>&1 || { cat build/signoff/release.log; exit 1; }
+	cat build/signoff/release.log
 
-signoff-release: layout
+signoff-record: layout
 	$(MAKE) -j $(VIEW_JOBS) views
 	@mkdir -p build/signoff
 	status=0; \

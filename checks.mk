@@ -89,19 +89,26 @@ RESET_DIR      := $(CHECKS_DIR)/reset
 RESET_BENCH    := tb/checks/reset_x_tb.sv
 RESET_NETLISTS := $(SYNTH_NETLIST) $(STAGE_NETLIST)
 
-# Other clock periods, phases and reset fall times, as the bench's plusargs
-RESET_PLUSARGS ?=
+# The power-up rule at the default ratio, and at both ends of the clock
+# ratio with either reset asserted and released last, one run each
+RESET_RUNS := $(sort $(wildcard tests/reset_runs/*.args))
 
 check-reset-x:
 	@rm -rf $(RESET_DIR)
-	@runs=""; for netlist in $(RESET_NETLISTS); do \
-	  dir=$(RESET_DIR)/$$(basename $$netlist .v); \
-	  $(call cell_list,check-reset-x,$$dir,$$netlist); \
-	  $(call netlist_sim,$$dir,reset,$$netlist $(RESET_BENCH),reset_x_tb,,$(RESET_PLUSARGS)) \
-	    || echo "simulator exit $$?" >> $$dir/reset.messages; \
-	  runs="$$runs --run $$netlist $$dir/reset.log"; \
+	@test -n "$(RESET_RUNS)" || { echo "check-reset-x: FAIL no run in tests/reset_runs"; exit 1; }
+	@status=0; for run in $(RESET_RUNS); do \
+	  name=$$(basename $$run .args); plusargs=$$(grep -v '^#' $$run | tr '\n' ' '); \
+	  echo "check-reset-x: $$name ($$plusargs)"; \
+	  runs=""; for netlist in $(RESET_NETLISTS); do \
+	    dir=$(RESET_DIR)/$$name/$$(basename $$netlist .v); \
+	    $(call cell_list,check-reset-x,$$dir,$$netlist); \
+	    $(call netlist_sim,$$dir,reset,$$netlist $(RESET_BENCH),reset_x_tb,,$$plusargs) \
+	      || echo "simulator exit $$?" >> $$dir/reset.messages; \
+	    runs="$$runs --run $$netlist $$dir/reset.log"; \
+	  done; \
+	  $(PYTHON) scripts/reset_x.py $$runs || status=1; \
 	done; \
-	$(PYTHON) scripts/reset_x.py $$runs
+	exit $$status
 
 # ============================================================================
 # Idle power

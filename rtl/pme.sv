@@ -137,6 +137,7 @@ module pme #(
 
   net_rx u_net_rx (
     .clk            (clk),
+    .rst_n          (rst_n),
     .core_reset     (core_reset),
     .test_enable    (test_enable),
     .head_valid     (head_valid),

@@ -42,15 +42,13 @@ signoff_step() {
 step model        python3 model/test_model.py
 step cell-cases   make check-cells-cases
 
-# Specification, bench and mutants; the corners need the derived Liberty
+# Specification, bench and coverage; the corners need the derived Liberty.
+# The mutation check runs every extra bench run for each mutant, about an
+# hour, so it is left to the whole sign-off.
 mkdir -p build/signoff
 step lib          make lib
-step signoff-function signoff_step signoff/pme.toml build/signoff/ci --only lock,design,bench,coverage,mutants
+step signoff-function signoff_step signoff/pme.toml build/signoff/ci --only lock,design,bench,coverage
 step bench-lanes  make bench-lanes
-
-# ECO 1: the patched RTL and bench
-step eco-sources  make eco-sources
-step eco-function signoff_step signoff/pme_eco1.toml build/signoff/ci-eco --only lock,design,bench
 
 # Flow through global placement
 step flow         make ci-flow

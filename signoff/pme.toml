@@ -52,6 +52,59 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ============================================================================
+# Bench runs beyond the main bench's twelve
+# ============================================================================
+
+# The sign-off bench takes twelve runs within 40 s, so the network reset
+# cases stay here: a second reset in each cycle of the handshake, the late
+# request, power-up at both ratio ends with either reset last, and the reset
+# sweep at the other ratios. make bench runs these as well.
+[[extra_bench]]
+top       = "pme_tb"
+files     = ["tb/net_source.sv", "tb/force_sink.sv",
+             "tb/fft_engine.sv", "tb/pme_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=sweep +ratio=0.125",
+            "+test=sweep +ratio=0.75",
+            "+test=sweep +ratio=1.0",
+            "+test=sweep +ratio=2.5",
+            "+test=sweep +ratio=8",
+            "+test=second_reset +ratio=0.375 +second_kind=network",
+            "+test=second_reset +ratio=0.125 +second_kind=network",
+            "+test=second_reset +ratio=8 +passes=4 +second_kind=network",
+            "+test=second_reset +ratio=0.125 +second_kind=core",
+            "+test=second_reset +second_kind=core",
+            "+test=second_reset +ratio=8 +second_kind=core",
+            "+test=late_request +ratio=8 +assert_last=network +release_last=network",
+            "+test=power_up +ratio=1.0 +assert_last=core +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=core +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=core +release_last=network +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=network +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=0.125 +assert_last=network +release_last=network +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=core +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=core +release_last=network +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=network +release_last=core +verilator+rand+reset+2",
+            "+test=power_up +ratio=8 +assert_last=network +release_last=network +verilator+rand+reset+2"]
+
+# ============================================================================
+# Targets of release 2.0
+# ============================================================================
+
+# The products' area recovery, spare cells included in the area
+[[goal]]
+figure = "synth_cells"
+max    = 92000
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 13800
+
+# Full-load power at TT on the workload, no more than release 1.3's
+[[goal]]
+figure = "power_mw"
+max    = 134.8
+
+# ============================================================================
 # Crossings between clk and net_clk
 # ============================================================================
 

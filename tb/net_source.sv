@@ -6,14 +6,17 @@ module net_source #(
 ) (
   input  logic         net_clk,
   input  logic         net_rst_n,
+  input  logic         rst_n,
   output logic         net_in_valid,
   input  logic         net_in_ready,
   output logic         net_in_config,
   output logic [127:0] net_in_data
 );
 
-  // Edges after a network reset at which net_in_ready is still low, the
-  // shortest handshake at any clock ratio
+  // Edges after a network reset alone at which net_in_ready is still low,
+  // the shortest handshake at any clock ratio. A core reset that is low at
+  // any time in the handshake may open the ports early, so the count is not
+  // checked for that handshake.
   localparam int HANDSHAKE_EDGES = 8;
 
   // Records and their acceptance
@@ -37,6 +40,11 @@ module net_source #(
   int  high_edges  = 0;
   bit  armed       = 1'b0;
   int  errors      = 0;
+
+  // Network handshake, from the first edge that sees net_rst_n low until
+  // net_in_ready is seen high
+  bit  handshake   = 1'b0;
+  bit  core_seen   = 1'b0;
 
   initial begin
     net_in_valid  = 1'b0;
@@ -65,9 +73,20 @@ module net_source #(
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
+  // Core reset inside the handshake
+  always @(rst_n) begin
+    if (handshake && rst_n !== 1'b1)
+      core_seen = 1'b1;
+  end
+
   // Handshake and presentation
   always @(posedge net_clk) begin
     if (!net_rst_n) begin
+      if (!handshake) begin
+        handshake = 1'b1;
+        core_seen = rst_n !== 1'b1;
+      end
+
       // the pending record goes with the reset, as for a source on the same reset
       reset_edges++;
       high_edges = 0;
@@ -86,9 +105,16 @@ module net_source #(
         high_edges++;
       if (armed && $isunknown(net_in_ready))
         complain("net_in_ready is unknown");
-      if (armed && high_edges <= HANDSHAKE_EDGES && net_in_ready === 1'b1)
+      if (handshake && rst_n !== 1'b1)
+        core_seen = 1'b1;
+      if (armed && !core_seen && high_edges <= HANDSHAKE_EDGES && net_in_ready === 1'b1)
         complain($sformatf("net_in_ready is high at edge %0d after the network reset, before the handshake can have ended",
                            high_edges));
+      if (handshake && core_seen && high_edges <= HANDSHAKE_EDGES && net_in_ready === 1'b1)
+        $display("%0.3f ns source: ports open at edge %0d after the network reset, a core reset was low in the handshake",
+                 $realtime, high_edges);
+      if (net_in_ready === 1'b1)
+        handshake = 1'b0;
       if (net_in_valid && net_in_ready === 1'b1) begin
         accept_time[current] = $realtime;
         accepted++;
