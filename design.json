@@ -6,6 +6,8 @@
     "rtl/clock_gate.sv",
     "rtl/grid_ram.sv",
     "rtl/wide_ram.sv",
+    "rtl/booth_product.sv",
+    "rtl/product_finish.sv",
     "rtl/pipe_multiplier.sv",
     "rtl/async_fifo.sv",
     "rtl/net_rx.sv",

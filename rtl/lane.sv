@@ -93,33 +93,14 @@ module lane #(
     return local_x - base_low;
   endfunction
 
-  // 32x18 product, (a * b) >>> 16 kept to 32 bits, over two stages
-  function automatic logic [49:0] product_parts(input logic [31:0] a, input logic [17:0] b);
-    logic signed [33:0] high;
-    logic signed [34:0] low;
-    high = signed'(a[31:16]) * signed'(b);
-    low  = signed'({1'b0, a[15:0]}) * signed'(b);
-    return {high[31:0], low[33:16]};
-  endfunction
-
-  function automatic logic [31:0] product_sum(input logic [49:0] parts);
-    return parts[49:18] + {{14{parts[17]}}, parts[17:0]};
-  endfunction
-
-  // 18x18 product, (a * b) >>> 16 kept to 18 bits, over two stages
-  function automatic logic [51:0] factor_parts(input logic [17:0] a, input logic [17:0] b);
-    logic signed [26:0] high;
-    logic signed [26:0] low;
-    high = signed'(a) * signed'(b[17:9]);
-    low  = signed'(a) * signed'({1'b0, b[8:0]});
-    return {high[24:0], low};
-  endfunction
-
-  function automatic logic [17:0] factor_sum(input logic [51:0] parts);
-    logic [33:0] full;
-    full = {parts[51:27], 9'd0} + {{7{parts[26]}}, parts[26:0]};
-    return full[33:16];
-  endfunction
+  // Products, (a * b) >>> 16 over two stages: 32x18 kept to 32 bits and
+  // 18x18 kept to 18 bits. Stage 1 registers the product's stage word.
+  localparam bit ROW_CARRY_SAVE    = 1'b0;
+  localparam bit POINT_CARRY_SAVE  = 1'b0;
+  localparam bit FACTOR_CARRY_SAVE = 1'b0;
+  localparam int ROW_PARTS         = ROW_CARRY_SAVE ? 65 : 32;
+  localparam int POINT_PARTS       = POINT_CARRY_SAVE ? 65 : 32;
+  localparam int FACTOR_PARTS      = FACTOR_CARRY_SAVE ? 37 : 18;
 
   // --------------------------------------------------------------------------
   // Point address, stages 0 to 3
@@ -234,7 +215,7 @@ module lane #(
   logic [ROW_MULTS-1:0]       factor_issue;
   logic [ROW_MULTS-1:0]       factor_busy;
   logic [ROW_MULTS-1:0][1:0]  factor_slot_parts;
-  logic [ROW_MULTS-1:0][51:0] factor_parts_q;
+  logic [ROW_MULTS-1:0][FACTOR_PARTS-1:0] factor_parts_q;
   logic [17:0]                factor_e;
   logic [17:0]                factor_y;
   logic [17:0]                factor_z;
@@ -256,7 +237,8 @@ module lane #(
     logic [17:0] operand_a;
     logic [17:0] operand_b;
     logic [1:0]  parts_slot;
-    logic [51:0] parts;
+    logic [FACTOR_PARTS-1:0] word;
+    logic [FACTOR_PARTS-1:0] parts;
 
     clock_gate u_operand_gate (
       .clk         (clk),
@@ -278,9 +260,21 @@ module lane #(
       operand_b <= factor_b[m];
     end
 
+    booth_product #(
+      .A_WIDTH      (18),
+      .B_WIDTH      (18),
+      .RESULT_LSB   (16),
+      .RESULT_WIDTH (18),
+      .CARRY_SAVE   (FACTOR_CARRY_SAVE)
+    ) u_factor (
+      .a     (operand_a),
+      .b     (operand_b),
+      .parts (word)
+    );
+
     always_ff @(posedge parts_clk) begin
       parts_slot <= slot;
-      parts      <= factor_parts(operand_a, operand_b);
+      parts      <= word;
     end
 
     assign factor_slot_parts[m] = parts_slot;
@@ -292,8 +286,21 @@ module lane #(
   logic [17:0] factor_first;
   logic [17:0] factor_last;
 
-  assign factor_first = factor_sum(factor_parts_q[0]);
-  assign factor_last  = factor_sum(factor_parts_q[ROW_MULTS-1]);
+  product_finish #(
+    .RESULT_WIDTH (18),
+    .CARRY_SAVE   (FACTOR_CARRY_SAVE)
+  ) u_factor_first (
+    .parts  (factor_parts_q[0]),
+    .result (factor_first)
+  );
+
+  product_finish #(
+    .RESULT_WIDTH (18),
+    .CARRY_SAVE   (FACTOR_CARRY_SAVE)
+  ) u_factor_last (
+    .parts  (factor_parts_q[ROW_MULTS-1]),
+    .result (factor_last)
+  );
 
   always_comb begin
     factor_load = '0;
@@ -385,7 +392,7 @@ module lane #(
   logic [ROW_MULTS-1:0]       product_busy;
   logic [ROW_MULTS-1:0][2:0]  select_a_q;
   logic [ROW_MULTS-1:0][2:0]  select_b_q;
-  logic [ROW_MULTS-1:0][49:0] row_parts;
+  logic [ROW_MULTS-1:0][ROW_PARTS-1:0] row_parts;
   logic [ROW_MULTS-1:0][31:0] row_product;
 
   always_ff @(posedge clk) begin
@@ -408,7 +415,9 @@ module lane #(
     logic        result_clk;
     logic [31:0] operand_a;
     logic [17:0] operand_b;
-    logic [49:0] parts;
+    logic [ROW_PARTS-1:0] word;
+    logic [ROW_PARTS-1:0] parts;
+    logic [31:0] sum;
     logic [31:0] result;
 
     assign operand_a = ({32{select_a_q[m][0]}} & lane_charge)
@@ -432,12 +441,32 @@ module lane #(
       .gated_clk   (result_clk)
     );
 
+    booth_product #(
+      .A_WIDTH      (32),
+      .B_WIDTH      (18),
+      .RESULT_LSB   (16),
+      .RESULT_WIDTH (32),
+      .CARRY_SAVE   (ROW_CARRY_SAVE)
+    ) u_product (
+      .a     (operand_a),
+      .b     (operand_b),
+      .parts (word)
+    );
+
+    product_finish #(
+      .RESULT_WIDTH (32),
+      .CARRY_SAVE   (ROW_CARRY_SAVE)
+    ) u_finish (
+      .parts  (parts),
+      .result (sum)
+    );
+
     always_ff @(posedge parts_clk) begin
-      parts <= product_parts(operand_a, operand_b);
+      parts <= word;
     end
 
     always_ff @(posedge result_clk) begin
-      result <= product_sum(parts);
+      result <= sum;
     end
 
     assign row_parts[m]   = parts;
@@ -446,7 +475,13 @@ module lane #(
 
   logic [31:0] spread_row;
 
-  assign spread_row = product_sum(row_parts[0]);
+  product_finish #(
+    .RESULT_WIDTH (32),
+    .CARRY_SAVE   (ROW_CARRY_SAVE)
+  ) u_spread_row (
+    .parts  (row_parts[0]),
+    .result (spread_row)
+  );
 
   // --------------------------------------------------------------------------
   // Point products
@@ -478,8 +513,12 @@ module lane #(
 
   logic [17:0] point_b;
   logic [17:0] derivative_b;
-  logic [49:0] point_parts;
-  logic [49:0] derivative_parts;
+  logic [POINT_PARTS-1:0] point_word;
+  logic [POINT_PARTS-1:0] derivative_word;
+  logic [POINT_PARTS-1:0] point_parts;
+  logic [POINT_PARTS-1:0] derivative_parts;
+  logic [31:0] point_sum;
+  logic [31:0] derivative_sum;
   logic [31:0] point_product;
   logic [31:0] derivative_product;
   logic        point_operand_clk;
@@ -548,24 +587,64 @@ module lane #(
     point_b <= point_weight[0][index_point];
   end
 
+  booth_product #(
+    .A_WIDTH      (32),
+    .B_WIDTH      (18),
+    .RESULT_LSB   (16),
+    .RESULT_WIDTH (32),
+    .CARRY_SAVE   (POINT_CARRY_SAVE)
+  ) u_point_product (
+    .a     (point_a),
+    .b     (point_b),
+    .parts (point_word)
+  );
+
+  product_finish #(
+    .RESULT_WIDTH (32),
+    .CARRY_SAVE   (POINT_CARRY_SAVE)
+  ) u_point_finish (
+    .parts  (point_parts),
+    .result (point_sum)
+  );
+
   always_ff @(posedge point_parts_clk) begin
-    point_parts <= product_parts(point_a, point_b);
+    point_parts <= point_word;
   end
 
   always_ff @(posedge point_result_clk) begin
-    point_product <= product_sum(point_parts);
+    point_product <= point_sum;
   end
 
   always_ff @(posedge derivative_operand_clk) begin
     derivative_b <= point_weight[1][index_point];
   end
 
+  booth_product #(
+    .A_WIDTH      (32),
+    .B_WIDTH      (18),
+    .RESULT_LSB   (16),
+    .RESULT_WIDTH (32),
+    .CARRY_SAVE   (POINT_CARRY_SAVE)
+  ) u_derivative_product (
+    .a     (point_a),
+    .b     (derivative_b),
+    .parts (derivative_word)
+  );
+
+  product_finish #(
+    .RESULT_WIDTH (32),
+    .CARRY_SAVE   (POINT_CARRY_SAVE)
+  ) u_derivative_finish (
+    .parts  (derivative_parts),
+    .result (derivative_sum)
+  );
+
   always_ff @(posedge derivative_parts_clk) begin
-    derivative_parts <= product_parts(point_a, derivative_b);
+    derivative_parts <= derivative_word;
   end
 
   always_ff @(posedge derivative_result_clk) begin
-    derivative_product <= product_sum(derivative_parts);
+    derivative_product <= derivative_sum;
   end
 
   // --------------------------------------------------------------------------

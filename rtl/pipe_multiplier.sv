@@ -8,7 +8,8 @@ module pipe_multiplier #(
   parameter logic [TERMS-1:0] SUBTRACT     = '0,
   parameter int               RESULT_LSB   = 0,
   parameter int               RESULT_WIDTH = 64,
-  parameter int               STAGES       = 2
+  parameter int               STAGES       = 2,
+  parameter bit               CARRY_SAVE   = 1'b1
 ) (
   input  logic                          clk,
   input  logic                          test_enable,
@@ -18,15 +19,11 @@ module pipe_multiplier #(
   output logic [RESULT_WIDTH-1:0]       result
 );
 
-  // Operand b is cut into PARTS slices. Stage 1 registers one partial
-  // product per slice, the middle stages add them in pairs, and the last
-  // stage adds what is left of every term. Only the low TOP bits of the
-  // sum are kept, so every partial wraps at TOP bits.
-  localparam int TOP        = RESULT_LSB + RESULT_WIDTH;
-  localparam int FULL       = A_WIDTH + B_WIDTH;
-  localparam int PARTS      = 1 << (STAGES - 1);
-  localparam int SLICE      = (B_WIDTH + PARTS - 1) / PARTS;
-  localparam int LAST_SLICE = B_WIDTH - (PARTS - 1) * SLICE;
+  localparam int PARTS_WIDTH = CARRY_SAVE ? 2 * RESULT_WIDTH + 1 : RESULT_WIDTH;
+
+  if (STAGES < 1 || STAGES > 2) begin : g_stages
+    $error("pipe_multiplier: STAGES must be 1 or 2");
+  end
 
   // --------------------------------------------------------------------------
   // Stage clocks
@@ -43,82 +40,44 @@ module pipe_multiplier #(
   end
 
   // --------------------------------------------------------------------------
-  // Partial products
+  // Product
   // --------------------------------------------------------------------------
-  logic [TOP-1:0] partial [TERMS][PARTS];
+  logic [PARTS_WIDTH-1:0]  parts;
+  logic [PARTS_WIDTH-1:0]  stored;
+  logic [RESULT_WIDTH-1:0] total;
 
-  for (genvar term = 0; term < TERMS; term++) begin : g_term
-    for (genvar part = 0; part < PARTS; part++) begin : g_part
-      logic signed [FULL-1:0] product;
+  booth_product #(
+    .A_WIDTH      (A_WIDTH),
+    .B_WIDTH      (B_WIDTH),
+    .TERMS        (TERMS),
+    .SUBTRACT     (SUBTRACT),
+    .RESULT_LSB   (RESULT_LSB),
+    .RESULT_WIDTH (RESULT_WIDTH),
+    .CARRY_SAVE   (CARRY_SAVE)
+  ) u_product (
+    .a     (a),
+    .b     (b),
+    .parts (parts)
+  );
 
-      if (part < PARTS - 1) begin : g_low
-        assign product = $signed(a[term]) * $signed({1'b0, b[term][part*SLICE +: SLICE]});
-      end else begin : g_high
-        assign product = $signed(a[term]) * $signed(b[term][B_WIDTH-1 -: LAST_SLICE]);
-      end
-
-      assign partial[term][part] = product[TOP-1:0];
+  if (STAGES == 2) begin : g_stage_1
+    always_ff @(posedge stage_clk[0]) begin
+      stored <= parts;
     end
+  end else begin : g_single
+    assign stored = parts;
   end
 
-  // --------------------------------------------------------------------------
-  // Final sum
-  // --------------------------------------------------------------------------
-  logic [TOP-1:0] term_sum [TERMS];
-  logic [TOP-1:0] total;
-
-  always_comb begin
-    total = '0;
-    for (int term = 0; term < TERMS; term++) begin
-      if (SUBTRACT[term]) begin
-        total = total - term_sum[term];
-      end else begin
-        total = total + term_sum[term];
-      end
-    end
-  end
+  product_finish #(
+    .RESULT_WIDTH (RESULT_WIDTH),
+    .CARRY_SAVE   (CARRY_SAVE)
+  ) u_finish (
+    .parts  (stored),
+    .result (total)
+  );
 
   always_ff @(posedge stage_clk[STAGES-1]) begin
-    result <= total[TOP-1:RESULT_LSB];
-  end
-
-  // --------------------------------------------------------------------------
-  // Pipeline levels
-  // --------------------------------------------------------------------------
-  if (STAGES == 1) begin : g_single
-    for (genvar term = 0; term < TERMS; term++) begin : g_term
-      assign term_sum[term] = partial[term][0];
-    end
-  end else begin : g_levels
-    logic [TOP-1:0] level [STAGES-1][TERMS][PARTS];
-
-    for (genvar depth = 0; depth < STAGES - 1; depth++) begin : g_depth
-      localparam int COUNT = PARTS >> depth;
-
-      logic [TOP-1:0] stored [TERMS][COUNT];
-
-      for (genvar term = 0; term < TERMS; term++) begin : g_term
-        for (genvar pair = 0; pair < COUNT; pair++) begin : g_pair
-          if (depth == 0) begin : g_leaf
-            always_ff @(posedge stage_clk[0]) begin
-              stored[term][pair] <= partial[term][pair];
-            end
-          end else begin : g_sum
-            always_ff @(posedge stage_clk[depth]) begin
-              stored[term][pair] <= level[depth-1][term][2*pair]
-                                  + (level[depth-1][term][2*pair+1] << (SLICE << (depth - 1)));
-            end
-          end
-
-          assign level[depth][term][pair] = stored[term][pair];
-        end
-      end
-    end
-
-    for (genvar term = 0; term < TERMS; term++) begin : g_term
-      assign term_sum[term] = level[STAGES-2][term][0]
-                            + (level[STAGES-2][term][1] << (SLICE << (STAGES - 2)));
-    end
+    result <= total;
   end
 
 endmodule

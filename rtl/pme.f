@@ -3,6 +3,8 @@ rtl/sync_cell.sv
 rtl/clock_gate.sv
 rtl/grid_ram.sv
 rtl/wide_ram.sv
+rtl/booth_product.sv
+rtl/product_finish.sv
 rtl/pipe_multiplier.sv
 rtl/async_fifo.sv
 rtl/net_rx.sv
