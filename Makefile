@@ -13,7 +13,7 @@ TOP     := pme
 
 .DELETE_ON_ERROR:
 .PHONY: all lib synth equiv equiv-placed counts check-cells check-cells-cases \
-        bench ci-flow ci signoff signoff-record clean FORCE
+        bench trial ci-flow ci signoff signoff-record clean FORCE
 
 all: synth
 
@@ -128,6 +128,15 @@ check-cells-cases:
 # ============================================================================
 
 # The bench rules are in tools/tools.mk
+
+# ============================================================================
+# Product trial
+# ============================================================================
+
+# Release 1.3's product forms and those of rtl, synthesized side by side
+include tools/trial.mk
+
+trial: $(TRIAL_TABLES)
 
 # ============================================================================
 # Layout
