@@ -139,6 +139,15 @@ include tools/trial.mk
 trial: $(TRIAL_TABLES)
 
 # ============================================================================
+# Product comparison
+# ============================================================================
+
+# Every parameter set of the products against a plain product, by proof and
+# by random and corner operands, and a product with one wrong bit that must
+# fail both
+include tools/products.mk
+
+# ============================================================================
 # Layout
 # ============================================================================
 
