@@ -28,7 +28,7 @@ STAGE_PARASITICS := extract
 else ifeq ($(CHECKS_STAGE),placed)
 STAGE_NETLIST    := $(PLACED_NETLIST)
 STAGE_DEF        := $(PLACED_DEF)
-STAGE_CHAINS     := $(CHAIN_LIST)
+STAGE_CHAINS     := $(PLACED_CHAIN_LIST)
 STAGE_PARASITICS := estimate
 else
 $(error CHECKS_STAGE must be final or placed, not '$(CHECKS_STAGE)')

@@ -109,6 +109,34 @@ foreach net {VDD VSS} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Each spare cell stays where the place stage fixed it, and each spare flop
+# has a clock
+set spare_groups [dict create]
+set spare_flops 0
+set spare_area 0.0
+foreach inst [spare_instances] {
+  set name [plain_name $inst]
+  regexp "^($spare(prefix)_\[0-9\]+_\[0-9\]+)_" $name -> group
+  dict incr spare_groups $group
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spare cell $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[string match SDF* [$master getName]]} {
+    incr spare_flops
+    if {[llength [get_property [get_pins $name/CLK] clocks]] == 0} {
+      fail "spare flop $name has no clock in mode $::env(CHECK_MODE)"
+    }
+  }
+}
+puts [format "spare cells: %d groups, %d cells, %d flops, %.1f um2" [dict size $spare_groups] \
+  [llength [spare_instances]] $spare_flops $spare_area]
+
+# ============================================================================
 # Verdict
 # ============================================================================
 

@@ -113,6 +113,21 @@ foreach clock [lsort [names [all_clocks]]] {
   }
   set off [expr {max($high - $mean, $mean - $low)}]
   puts $out [format "%-8s %-22s %7d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock "port registers" $count $low $port_mean $high [expr {$high - $low}] $off]
+
+  # Spare flops are counted among all registers above too
+  set spares {}
+  foreach pin [clock_pins [get_cells -quiet spare_*]] {
+    if {[lsearch -exact [names [get_property $pin clocks]] $clock] >= 0} {
+      lappend spares $pin
+    }
+  }
+  lassign [spread $spares] count low spare_mean high
+  if {$count eq ""} {
+    puts $out [format "%-8s %-22s %7d" $clock "spare flops" 0]
+  } else {
+    set off [expr {max($high - $mean, $mean - $low)}]
+    puts $out [format "%-8s %-22s %7d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock "spare flops" $count $low $spare_mean $high [expr {$high - $low}] $off]
+  }
 }
 
 # ============================================================================
@@ -155,6 +170,34 @@ foreach port {clk net_clk} {
   lassign [tree_buffers [[[block] findBTerm $port] getNet]] ungated gated gates
   puts $out [format "%-8s %16d %16d %12d" $port $ungated $gated $gates]
 }
+
+# Spare flops take their clocks from gated leaves, so they stop with their
+# unit
+set spare_flops 0
+set spare_gated 0
+foreach inst [spare_instances] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  incr spare_flops
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr spare_gated
+      break
+    }
+    if {![string match BUF* $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts $out "spare flops: $spare_flops, of which $spare_gated behind a clock gate"
 
 # ============================================================================
 # Macros

@@ -80,9 +80,12 @@ proc center_of {inst} {
                [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# The scan enable tree, the unit clock delays and the buffers that the
-# clock stage adds to the macro trees are built by hand and stay as built
-proc keep_hand_built {} {
+# The scan enable tree, the unit clock delays, the buffers that the clock
+# stage adds to the macro trees and the spare cells with their tie nets are
+# built by hand and stay as built. The tree builder must reconnect the
+# spare flops' clock pins, which dont_touch forbids, so the clock stage
+# leaves them free until its trees stand.
+proc keep_hand_built {{spare_flops 1}} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[string match scan_en_tree_* $name]} {
@@ -90,6 +93,18 @@ proc keep_hand_built {} {
       set_dont_touch [[[$inst findITerm Y] getNet] getName]
     } elseif {[string match unit_clock_delay_* $name] || [string match macro_clock_* $name]} {
       set_dont_touch $name
+    } elseif {[is_spare $name]} {
+      set master [[$inst getMaster] getName]
+      if {$spare_flops || ![string match SDF* $master]} {
+        set_dont_touch $name
+      }
+      if {$master eq $::spare(tie)} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [[$iterm getNet] getName]
+          }
+        }
+      }
     }
   }
 
@@ -104,6 +119,22 @@ proc keep_hand_built {} {
       set_dont_touch [$inst getName]
     }
   }
+}
+
+# Spare cells are named PREFIX_ROW_COLUMN_CELL, a group by its row and
+# column on the spare lattice
+proc is_spare {name} {
+  return [regexp "^$::spare(prefix)_\[0-9\]+_\[0-9\]+_" $name]
+}
+
+proc spare_instances {} {
+  set spares {}
+  foreach inst [[block] getInsts] {
+    if {[is_spare [$inst getName]]} {
+      lappend spares $inst
+    }
+  }
+  return $spares
 }
 
 # Input pins on a net

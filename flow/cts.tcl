@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] netlist.tcl]
 
 load_stage $layout_dir/pme_placed.def {ss ff}
 read_sdc $::env(SDC_FUNC)
-keep_hand_built
+keep_hand_built 0
 
 # ============================================================================
 # Unit clock gates
@@ -457,7 +457,7 @@ foreach inst [[block] getInsts] {
 }
 
 set rows {}
-set channel [open $layout_dir/pme_chains.tsv r]
+set channel [open $layout_dir/pme_chains_placed.tsv r]
 gets $channel header
 while {[gets $channel line] >= 0} {
   lappend rows [split $line \t]
@@ -542,6 +542,8 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Spare flops held again, now that their pins are connected
+keep_hand_built
 repair_design
 repair_timing -setup -setup_margin $timing(setup_margin)
 repair_timing -hold -hold_margin $timing(hold_margin)

@@ -25,12 +25,13 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# The height is a whole number of y steps, so that rows, M4 tracks and
-# the macros' pins line up at both long edges. The width follows at 3:2.
-set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+lassign $floorplan(die) die_w die_h
+set die_w [format %.3f $die_w]
+set die_h [format %.3f $die_h]
 set step $floorplan(y_step)
-set die_h [format %.3f [expr {$step * round(sqrt($core_target / $floorplan(aspect)) / $step)}]]
-set die_w [format %.3f [expr {$die_h * $floorplan(aspect)}]]
+if {abs($die_h / $step - round($die_h / $step)) > 1e-6} {
+  error "die height $die_h um is not a whole number of $step um steps"
+}
 set utilization [expr {($cell_area + $macro_area) / ($die_w * $die_h)}]
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
@@ -136,7 +137,7 @@ place_block_pins
 set record [open [report_file floorplan.rpt] w]
 puts $record [format "%-22s %10.2f um2" "standard cells" $cell_area]
 puts $record [format "%-22s %10.2f um2" "macros" $macro_area]
-puts $record [format "%-22s %10.2f um2" "core target" $core_target]
+puts $record [format "%-22s %10.2f um2" "die area" [expr {$die_w * $die_h}]]
 puts $record [format "%-22s %10.3f um" "die width" $die_w]
 puts $record [format "%-22s %10.3f um" "die height" $die_h]
 puts $record [format "%-22s %10.2f %%" "utilization" [expr {100 * $utilization}]]

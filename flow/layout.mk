@@ -7,7 +7,7 @@
 
 .PHONY: floorplan scan place picture cts route droute eco gds final-picture layout clock-report \
         layout-ci layout-cases check-floorplan check-floorplan-cases \
-        check-limits check-limits-cases
+        check-limits check-limits-cases spare-summary
 
 # ============================================================================
 # Inputs
@@ -47,6 +47,9 @@ SCAN_DEF       := $(LAYOUT_DIR)/scan.def
 PLACED_DEF     := $(LAYOUT_DIR)/pme_placed.def
 PLACED_PNG     := $(LAYOUT_DIR)/pme_placed.png
 CHAIN_LIST     := $(LAYOUT_DIR)/pme_chains.tsv
+PLACED_CHAIN_LIST := $(LAYOUT_DIR)/pme_chains_placed.tsv
+SPARE_TABLE    := $(LAYOUT_DIR)/reports/spares.tsv
+SPARE_SUMMARY  := $(LAYOUT_DIR)/reports/spares.rst
 CTS_DEF        := $(LAYOUT_DIR)/pme_cts.def
 CTS_CHAIN_LIST := $(LAYOUT_DIR)/pme_chains_cts.tsv
 ROUTE_DEF      := $(LAYOUT_DIR)/pme_groute.def
@@ -104,12 +107,13 @@ $(SCAN_DEF) $(CHAIN_LIST) &: $(LAYOUT_DIR)/scan.sha256
 	$(call run_pnr,scan,flow/scan.tcl)
 	@grep -E '^(chain|scan enable)' $(LAYOUT_DIR)/logs/scan.log
 
-$(eval $(call stage_hash,place,$$(PNR_ID),$(SCAN_DEF) $(LAYOUT_SDC) $(FLOW_COMMON) \
-  flow/place.tcl))
+$(eval $(call stage_hash,place,$$(PNR_ID),$(SCAN_DEF) $(CHAIN_LIST) $(LAYOUT_SDC) $(FLOW_COMMON) \
+  flow/netlist.tcl flow/spares.tcl flow/place.tcl))
 
-$(PLACED_DEF) $(PLACED_NETLIST) &: $(LAYOUT_DIR)/place.sha256
+$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_CHAIN_LIST) $(SPARE_TABLE) &: $(LAYOUT_DIR)/place.sha256
 	$(call run_pnr,place,flow/place.tcl)
 	@cat $(LAYOUT_DIR)/reports/placed.slack
+	@grep '^spare cells' $(LAYOUT_DIR)/logs/place.log
 
 $(eval $(call stage_hash,picture,$$(OPENROAD_ID),$(PLACED_DEF) flow/picture.tcl))
 
@@ -129,7 +133,7 @@ picture: $(PLACED_PNG)
 # Clock tree and global route
 # ============================================================================
 
-$(eval $(call stage_hash,cts,$$(PNR_ID),$(PLACED_DEF) $(CHAIN_LIST) $(LAYOUT_SDC) \
+$(eval $(call stage_hash,cts,$$(PNR_ID),$(PLACED_DEF) $(PLACED_CHAIN_LIST) $(LAYOUT_SDC) \
   $(FLOW_COMMON) flow/netlist.tcl flow/cts.tcl))
 
 $(CTS_DEF) $(CTS_CHAIN_LIST) &: $(LAYOUT_DIR)/cts.sha256
@@ -153,7 +157,7 @@ route: $(ROUTE_DEF)
 # ============================================================================
 
 CHECK_FLOORPLAN := scripts/check_floorplan.py
-CHECK_ARGS = --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --chains $(CHAIN_LIST) \
+CHECK_ARGS = --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --chains $(PLACED_CHAIN_LIST) \
              --settings flow/settings.tcl --limits signoff/pme.limits.toml \
              --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -171,7 +175,7 @@ $(LAYOUT_DIR)/ci_%.passed: $(PLACED_DEF) $(LAYOUT_SDC) $(FLOW_COMMON) flow/ci_ch
 	@tail -n 1 $(LAYOUT_DIR)/logs/ci_$*.log
 	touch $@
 
-$(LAYOUT_DIR)/floorplan_check.passed: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CHAIN_LIST) \
+$(LAYOUT_DIR)/floorplan_check.passed: $(PLACED_DEF) $(FLOORPLAN_DEF) $(PLACED_CHAIN_LIST) \
     $(CHECK_FLOORPLAN) flow/settings.tcl signoff/pme.limits.toml
 	rm -f $@
 	$(PYTHON) $(CHECK_FLOORPLAN) $(CHECK_ARGS)
@@ -315,7 +319,19 @@ $(ROUTED_PNG) $(ROUTED_SMALL) &: $(LAYOUT_DIR)/final_picture.sha256
 
 gds: $(FINAL_GDS)
 final-picture: $(ROUTED_PNG)
-layout: $(FINAL_GDS) $(ROUTED_PNG) check-limits
+layout: $(FINAL_GDS) $(ROUTED_PNG) check-limits spare-summary
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The summary for the integration notes, from the placed table. It fails
+# if a spare cell was moved, resized or removed after placement.
+$(SPARE_SUMMARY): $(SPARE_TABLE) $(PLACED_DEF) $(FINAL_DEF) scripts/spare_cells.py
+	$(PYTHON) scripts/spare_cells.py --table $(SPARE_TABLE) --placed-def $(PLACED_DEF) \
+	  --final-def $(FINAL_DEF) --lef $(CELL_LEFS) --out $@
+
+spare-summary: $(SPARE_SUMMARY)
 
 # ============================================================================
 # Clock report

@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 load_stage $layout_dir/scan.def ss
 read_sdc $::env(SDC_FUNC)
@@ -77,7 +79,7 @@ proc inward {x y distance} {
   return [list [expr {$x - $distance}] $y]
 }
 
-set moved 0
+set pin_registers {}
 foreach bterm [[block] getBTerms] {
   if {![pin_register_port [$bterm getName]]} continue
 
@@ -107,9 +109,24 @@ foreach bterm [[block] getBTerms] {
   foreach inst $chain {
     $inst setLocation [to_dbu $x] [to_dbu $y]
   }
-  incr moved
+  lappend pin_registers [list $bterm $register]
 }
-puts "pin registers moved beside their pins: $moved"
+puts "pin registers moved beside their pins: [llength $pin_registers]"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The groups go in once the units have found their places, so that each
+# group is clocked from the unit around it, and stay fixed from here on.
+# Their flops join the scan stage's chains, whose list is written anew.
+lassign [plan_spares $pin_registers] spare_groups spare_layout
+set spare_flops {}
+foreach group $spare_groups {
+  set spare_flops [concat $spare_flops [build_group $group $spare_layout]]
+}
+set spare_chains [stitch_spare_flops $spare_flops $layout_dir/pme_chains.tsv \
+  $layout_dir/pme_chains_placed.tsv]
 
 # ============================================================================
 # Repair and legal placement
@@ -141,6 +158,7 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [report_file placed.drv.rpt]
 report_design_area
+puts [write_spare_table $spare_groups $spare_chains [report_file spares.tsv]]
 
 # Taps carry no logic, so the netlist leaves them out for equivalence
 connect_supplies

@@ -6,9 +6,10 @@
 # Floorplan
 # ============================================================================
 
-set floorplan(utilization)   0.52      ;# cells and macros over the core
-set floorplan(tolerance)     0.01      ;# from the height step
-set floorplan(aspect)        1.5       ;# width over height, long edges N and S
+# The chip has reserved this outline for the block, so the die is fixed
+# here and no longer derived from the cell area. The height stays a whole
+# number of y steps.
+set floorplan(die)           {301.32 200.88}   ;# um, width and height
 set floorplan(site)          asap7sc7p5t
 set floorplan(y_step)        2.16      ;# rows (0.27) and M4 tracks (0.048)
 
@@ -163,6 +164,46 @@ set place(seed)             1
 # lower layers.
 set place(pin_registers)    {fft_rx_data* fft_rx_last net_in_data* net_in_config}
 set place(pin_inset)        6.0       ;# um from the pin into the core
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Groups for metal-only ECOs, one at each point of a lattice of columns and
+# rows over the die where a group fits on two rows within reach. Pin
+# register groups get a group of their own beside them, which takes the
+# place of the lattice point there.
+set spare(prefix)        spare
+set spare(lattice)       {12 8}    ;# columns and rows, a 25.11 um pitch
+set spare(reach)         6.0       ;# um a group may move off its point
+set spare(port_gap)      5.0       ;# um from the pin registers into the core
+set spare(gate_keepout)  3.0       ;# um around the unit gates that cts fixes
+
+# Cells of a group, in the order they are laid along its two rows. The
+# design uses the tie cell in LVT only.
+set spare(cells) {
+  SDFHx1_ASAP7_75t_R     2
+  NAND2xp5_ASAP7_75t_R   6
+  NOR2xp33_ASAP7_75t_R   6
+  INVx1_ASAP7_75t_R      8
+  AOI22xp5_ASAP7_75t_R   1
+  OAI22xp5_ASAP7_75t_R   1
+  XOR2xp5_ASAP7_75t_R    1
+  BUFx2_ASAP7_75t_R      1
+}
+set spare(tie)           TIELOx1_ASAP7_75t_L
+
+# Units by hierarchy, the first match wins
+set spare(units) {
+  lane      {u_grid_array/*u_lane/*}
+  grid      {u_grid_array/*}
+  kspace    {u_kspace/*}
+  spline    {u_spline/*}
+  force     {u_force_sum/*}
+  network   {u_net_rx/*}
+  fft_link  {u_fft_link/*}
+  control   {u_pme_ctrl/*}
+}
 
 # ============================================================================
 # Clock tree

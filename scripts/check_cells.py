@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import approved_cells  # noqa: E402
+import spare_cells  # noqa: E402
 
 SLVT_LIMIT = 32.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
@@ -313,6 +314,9 @@ def main():
         print(f"{path}: top {top}")
         print(f"  standard cells {count}, flops {flops}, area {area:.1f} um2, "
               f"macros {tally.macros}, tap/fill/decap {tally.physical} (not counted)")
+        areas = {cell: approved[cell].area or 0.0 for cell, _ in modules[top] if cell in approved}
+        spares = spare_cells.tally(((name, cell) for cell, name in modules[top]), areas)
+        print(f"  {spare_cells.line(spares)}" + (" (counted above)" if spares[1] else ""))
         print("  flavours " + ", ".join(f"{name} {number} ({100.0 * number / max(count, 1):.1f}%)"
                                         for name, number in sorted(flavours.items())))
 

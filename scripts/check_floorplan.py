@@ -10,6 +10,9 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
+
 CHECKS = ("die", "utilization", "macros", "keepouts", "pins", "chains", "layers", "outline")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^(SDF|DFF)")
@@ -651,15 +654,17 @@ def macro_area(layout, masters):
                if masters[c["master"]].kind.startswith("BLOCK"))
 
 
-def check_die(report, layout, settings):
-    x0, y0, x1, y1 = layout.die
-    width, height = x1 - x0, y1 - y0
-    aspect = setting(settings, "floorplan(aspect)", float)
-    if height >= width:
-        report.fail("die", f"long edges are not north and south ({width:.3f} x {height:.3f} um)")
-    if abs(width / height - aspect) > 0.005:
-        report.fail("die", f"aspect {width / height:.4f} is not {aspect}")
-    report.note(f"die {width:.3f} x {height:.3f} um")
+def check_die(report, layouts, settings):
+    # The outline is reserved at chip level, so the die must match it exactly
+    # rather than a utilization target
+    width, height = (float(value) for value in setting(settings, "floorplan(die)", list))
+    for label, layout in layouts:
+        x0, y0, x1, y1 = layout.die
+        report.note(f"{label}: die {x1 - x0:.3f} x {y1 - y0:.3f} um")
+        if (abs(x0) > 5e-4 or abs(y0) > 5e-4 or abs(x1 - x0 - width) > 5e-4
+                or abs(y1 - y0 - height) > 5e-4):
+            report.fail("die", f"{label}: die ({x0:.3f} {y0:.3f}) to ({x1:.3f} {y1:.3f}) is not the "
+                               f"reserved outline of {width:.3f} x {height:.3f} um at the origin")
 
 
 def check_utilization(report, layout, masters, settings, floorplan):
@@ -669,17 +674,14 @@ def check_utilization(report, layout, masters, settings, floorplan):
     placed = (cell_area(layout, masters, False) + cell_area(layout, masters, True) + macros) / core
     limit = setting(settings, "place(max_utilization)", float)
     report.note(f"placed utilization {100 * placed:.2f} % (cells, taps and macros)")
+    areas = {name: master.width * master.height for name, master in masters.items()}
+    spares = spare_cells.tally(((name, c["master"]) for name, c in layout.components.items()), areas)
+    report.note(f"{spare_cells.line(spares)}, counted in the placed utilization")
     if placed > limit:
         report.fail("utilization", f"placed utilization {100 * placed:.2f} % is over {100 * limit:.0f} %")
-    if floorplan is None:
-        return
-    target = setting(settings, "floorplan(utilization)", float)
-    tolerance = setting(settings, "floorplan(tolerance)", float)
-    first = (cell_area(floorplan, masters, False) + macro_area(floorplan, masters)) / core
-    report.note(f"first floorplan utilization {100 * first:.2f} % (synthesized cells and macros)")
-    if abs(first - target) > tolerance:
-        report.fail("utilization", f"first floorplan utilization {100 * first:.2f} % is not "
-                                   f"{100 * target:.0f} +- {100 * tolerance:.1f} %")
+    if floorplan is not None:
+        first = (cell_area(floorplan, masters, False) + macro_area(floorplan, masters)) / core
+        report.note(f"first floorplan utilization {100 * first:.2f} % (synthesized cells and macros)")
 
 
 def find_roles(layout, masters, settings):
@@ -971,6 +973,8 @@ def check_chains(report, layout, masters, settings, chain_path):
     if lengths and max(lengths) - min(lengths) > 2:
         report.fail("chains", f"core chains are not balanced: {lengths}")
     report.note(f"chain lengths {[len(chains[index]) for index in sorted(chains)]}")
+    spares = [sum(1 for row in chains[index] if spare_cells.group_of(row["instance"])) for index in sorted(chains)]
+    report.note(f"spare flops on the chains {spares}, counted in the lengths")
 
     first = re.compile(r"[./]" + re.escape(setting(settings, "scan(sync_first)")) + r"([^./0-9][^./]*)?$")
     pin_net, driver = drivers_and_loads(layout, masters)
@@ -1108,7 +1112,7 @@ def check_layers(report, layout, settings, limits):
 def main():
     parser = argparse.ArgumentParser(description="Checks a placed DEF against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed design")
-    parser.add_argument("--floorplan-def", help="first floorplan, for its utilization")
+    parser.add_argument("--floorplan-def", help="first floorplan, for its die and utilization")
     parser.add_argument("--chains", help="chain list of the scan stage")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
@@ -1128,7 +1132,10 @@ def main():
         roles = find_roles(layout, masters, settings)
         for check in checks:
             if check == "die":
-                check_die(report, layout, settings)
+                layouts = [(Path(args.def_path).name, layout)]
+                if floorplan is not None:
+                    layouts.append((Path(args.floorplan_def).name, floorplan))
+                check_die(report, layouts, settings)
             elif check == "utilization":
                 check_utilization(report, layout, masters, settings, floorplan)
             elif check == "macros":

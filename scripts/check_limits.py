@@ -11,6 +11,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
+
 SECTIONS = {"max slew", "max capacitance", "max fanout"}
 HEADER = re.compile(r"^Pin\s+Limit\s+(Slew|Cap|Fanout)\s+Slack$")
 RULE = re.compile(r"^-+$")
@@ -65,6 +68,9 @@ def main():
             print(f"check-limits: FAIL {mode}: {error}")
             failed = True
             continue
+        spares = [pin for _, pin, _, _ in violators if spare_cells.group_of(pin)]
+        print(f"check-limits: {mode}: spare cells: {len(spares) or 'no'} violator"
+              f"{'s' if len(spares) != 1 else ''} at their pins")
         for section, pin, value, limit in violators:
             print(f"check-limits: FAIL {mode}: {section} at {pin}: {value} against {limit}")
         failed |= bool(violators)

@@ -9,6 +9,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 windows = commands.add_parser("windows")
@@ -73,10 +76,11 @@ if set(rows) != {"load", "idle"}:
     fail(f"{path} holds windows {sorted(rows)}, not load and idle")
 
 cells = {}
+spares = {}
 for window, row in rows.items():
     try:
         values = {key: float(row[key]) for key in ("sequential", "combinational", "clock", "macro",
-                                                     "pad", "total", "vcd_pins", "unannotated")}
+                                                     "pad", "total", "vcd_pins", "unannotated", "spare")}
     except (KeyError, ValueError):
         fail(f"the {window} row of {path} is not understood")
 
@@ -85,6 +89,7 @@ for window, row in rows.items():
     if share < arguments.coverage:
         fail(f"only {share:.1f}% of the pins took their activity from the {window} dump")
     cells[window] = values["total"] - values["macro"] - values["pad"]
+    spares[window] = values["spare"]
 
 if cells["load"] <= 0.0:
     fail(f"standard-cell power of the load window is {cells['load']:.3e} W")
@@ -93,6 +98,9 @@ figure = (f"idle {1e3 * cells['idle']:.2f} mW is {ratio:.1f}% of load {1e3 * cel
           f"(limit {arguments.limit:g}%), standard cells at TT, {arguments.parasitics} parasitics"
           f"{', ideal clocks' if arguments.parasitics == 'estimate' else ''}, "
           f"{arguments.netlist}")
+counts = spare_cells.tally(spare_cells.netlist_spares(arguments.netlist))
+print(f"check-idle-power: {spare_cells.line(counts, with_area=False)}, idle {1e6 * spares['idle']:.2f} uW, "
+      f"load {1e6 * spares['load']:.2f} uW, counted in the standard cells")
 if ratio > arguments.limit:
     fail(figure)
 print(f"check-idle-power: PASS {figure}")

@@ -59,8 +59,11 @@ proc read_file {path} {
   return $text
 }
 
+# Spare cells are counted in the groups above too, and once more alone
+set spares [get_cells -quiet spare_*]
+
 set table [open $out_dir/power.tsv w]
-puts $table [join {window sequential combinational clock macro pad total vcd_pins unannotated} \t]
+puts $table [join {window sequential combinational clock macro pad total vcd_pins unannotated spare} \t]
 foreach window {load idle} {
   read_vcd -scope $::env(VCD_SCOPE) $::env([string toupper $window]_VCD)
   report_activity_annotation > $out_dir/annotation_$window.rpt
@@ -83,6 +86,11 @@ foreach window {load idle} {
     exit 1
   }
   lappend row $from_vcd $unannotated
+  set spare_power 0.0
+  foreach cell $spares {
+    set spare_power [expr {$spare_power + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+  }
+  lappend row $spare_power
   puts $table [join $row \t]
   puts "POWER WINDOW $window [lrange $row 1 end]"
 }

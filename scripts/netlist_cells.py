@@ -26,6 +26,9 @@ if present:
 shares = {}
 problems = [f"{netlist} missing" for netlist in missing]
 for netlist in present:
+    spares = re.search(rf"^{re.escape(netlist)}: top [^\n]*\n[^\n]*\n  (spare cells: [^\n]*)$", output, re.M)
+    if spares:
+        print(f"{pathlib.Path(netlist).name}: {spares.group(1)}")
     passed = re.search(rf"^PASS {re.escape(netlist)}: .*SLVT ([\d.]+)%", output, re.M)
     failed = re.search(rf"^FAIL {re.escape(netlist)}: (.*)$", output, re.M)
     if failed:

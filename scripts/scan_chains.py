@@ -9,6 +9,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import spare_cells  # noqa: E402
+
 CHAINS = 9
 INVERTING = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 
@@ -79,6 +82,8 @@ if arguments.command == "prepare":
     out.write_text("\n".join(lines) + "\n")
     total = sum(len(rows) for rows in chains.values())
     print(f"scan chains: {total} flops in {CHAINS} chains, longest {max(len(r) for r in chains.values())}")
+    spares = [sum(1 for row in chains[index] if spare_cells.group_of(row["instance"])) for index in range(CHAINS)]
+    print(f"spare flops: {sum(spares)} of them, by chain {' '.join(str(count) for count in spares)}")
     sys.exit(0)
 
 # ============================================================================
@@ -105,6 +110,9 @@ for line in re.findall(r"^SCAN MISMATCH .*$", text, re.M)[:3]:
     print(line)
 
 flops = sum(int(row[1]) for row in rows)
+spares = spare_cells.tally(spare_cells.netlist_spares(arguments.netlist))
+print(f"check-scan: {spare_cells.line(spares, with_area=False)} in the netlist, "
+      f"their flops among the {flops} shifted")
 if verdicts[0][0] != "PASS" or broken:
     fail(f"{len(broken)} of {CHAINS} chains broken: {'; '.join(broken) or 'see ' + str(path)} "
          f"({arguments.netlist})")

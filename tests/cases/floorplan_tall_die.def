@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
-# floorplan_tall_die.def : a die standing on its short edge
+# floorplan_tall_die.def : the reserved outline standing on its short edge
 # ----------------------------------------------------------------------------
 # check: die
-# expect: long edges are not north and south
+# expect: die \(0.000 0.000\) to \(200.880 301.320\) is not the reserved outline
 
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pme ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 185760 278640 ) ;
+DIEAREA ( 0 0 ) ( 200880 301320 ) ;
 COMPONENTS 22 ;
     - u_grid_array/g_grid\[0\].u_bank.g_bank\[0\].u_ram.u_macro fakeram_256x64 + FIXED ( 0 0 ) FN ;
     - u_grid_array/g_grid\[0\].u_bank.g_bank\[1\].u_ram.u_macro fakeram_256x64 + FIXED ( 27520 0 ) N ;
