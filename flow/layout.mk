@@ -6,7 +6,7 @@
 # the hash of its inputs changes: the hash file is rewritten only then.
 
 .PHONY: floorplan scan place picture cts route droute eco gds final-picture layout clock-report \
-        layout-ci layout-cases check-floorplan check-floorplan-cases \
+        layout-ci layout-cases check-floorplan check-floorplan-cases check-pin-cases \
         check-limits check-limits-cases spare-summary
 
 # ============================================================================
@@ -94,7 +94,7 @@ endef
 # ============================================================================
 
 $(eval $(call stage_hash,floorplan,$$(PNR_ID),$(LAYOUT_NETLIST) $(FLOW_COMMON) \
-  flow/pins.tcl flow/pdn.tcl flow/floorplan.tcl))
+  flow/pins.tcl flow/pin_places.tsv flow/pdn.tcl flow/floorplan.tcl))
 
 $(FLOORPLAN_DEF): $(LAYOUT_DIR)/floorplan.sha256
 	$(call run_pnr,floorplan,flow/floorplan.tcl)
@@ -184,7 +184,7 @@ $(LAYOUT_DIR)/floorplan_check.passed: $(PLACED_DEF) $(FLOORPLAN_DEF) $(PLACED_CH
 check-floorplan: $(LAYOUT_DIR)/floorplan_check.passed
 
 layout-ci: $(LAYOUT_DIR)/ci_func.passed $(LAYOUT_DIR)/ci_shift.passed check-floorplan \
-           check-floorplan-cases check-limits-cases
+           check-floorplan-cases check-limits-cases check-pin-cases
 
 ci-flow: layout-ci
 
@@ -215,6 +215,21 @@ check-floorplan-cases:
 	    cat $$log >&2; exit 1; }; \
 	  echo "refused $$case: $$(grep -m 1 -E "$$expect" $$log)"; \
 	done
+
+# A pin table that misses a port must stop the floorplan
+PIN_CASE := tests/cases/pin_places_missing.tsv
+
+check-pin-cases: $(LAYOUT_NETLIST) | $(LIB_DONE)
+	@mkdir -p $(LAYOUT_DIR)/pin_case/logs $(LAYOUT_DIR)/pin_case/reports
+	@if $(LAYOUT_ENV) LAYOUT_DIR=$(LAYOUT_DIR)/pin_case PIN_PLACES=$(PIN_CASE) PNR_HOOK=$(PNR_HOOK) \
+	     $(PNR) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit flow/floorplan.tcl \
+	     > $(LAYOUT_DIR)/pin_case/logs/floorplan.log 2>&1; then \
+	  echo "check-pin-cases: $(PIN_CASE) was accepted" >&2; exit 1; \
+	fi
+	@grep -q -E "pins placed from .* for .* ports" $(LAYOUT_DIR)/pin_case/logs/floorplan.log \
+	  || { echo "check-pin-cases: $(PIN_CASE) failed otherwise" >&2; \
+	       tail -n 20 $(LAYOUT_DIR)/pin_case/logs/floorplan.log >&2; exit 1; }
+	@echo "refused $(PIN_CASE): $$(grep -m 1 -E 'pins placed from .* for .* ports' $(LAYOUT_DIR)/pin_case/logs/floorplan.log)"
 
 layout-cases: $(PLACED_DEF) check-floorplan-cases
 	@for case in $(LAYOUT_CASES); do \

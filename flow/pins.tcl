@@ -111,8 +111,37 @@ proc constrain_pins {} {
   }
 }
 
+# The pins of release 1.3 are kept at their places, which the chip's top
+# has wired to, since the pin placer would move them with the netlist's
+# connections. The zones still fail a port that has none.
 proc place_block_pins {} {
   constrain_pins
-  place_pins -hor_layers $::pins(hor_layers) -ver_layers $::pins(ver_layers) \
-    -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+  set table [open $::pins(places) r]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match #* $line] || $line eq ""} continue
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::pins(places) is not a port of the block"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $table
+  set ports 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr ports
+  }
+  if {$placed != $ports} {
+    error "$placed pins placed from $::pins(places) for $ports ports"
+  }
+  puts "pins placed from $::pins(places): $placed"
 }
