@@ -108,7 +108,65 @@ The findings are listed below with the run that covers each. Runs are
                    release 1.3 and pass on the ECO with one stimulus
    ====  ========  ===========================================================  ===============================================================  ==========================================
 
-3 Findings from the reference model
+3 Release 2.0
+=============
+
+The plan of release 2.0 (area recovery of the products, spare cells) was
+reviewed before its RTL was written, and its findings are A1 to A7 (Design
+review of the architecture plan, Release 2.0). The plan's new sections
+(design plan, sections 5.2, 7.1, 12 and 13) were then reviewed by a reviewer
+who had only the requirements, the plan and the specification, and who
+worked the Booth recoding, the constants and the bit counts with numbers
+(N1 to N10). The findings are listed below with the run or check that covers
+each.
+
+.. table:: Findings on release 2.0
+
+   ====  ========  ===========================================================  ===============================================================  ==========================================
+   No.   Severity  Failing case                                                 Fix                                                              Covered by
+   ====  ========  ===========================================================  ===============================================================  ==========================================
+   A1    serious   ECO 1's 21 runs in the main bench give 33 runs and 50.9 s,   The 21 runs stay an extra bench of signoff/pme.toml, and         CI's sign-off design, bench and coverage
+                   against the command's twelve within 40 s, and the mutation   ``make bench`` runs all 33. CI leaves the mutation check to the  step; ``make bench`` and ``make
+                   check took 62 minutes with them                              whole sign-off                                                   bench-lanes`` at 1, 2 and 4 lanes (run 023)
+   A2    serious   The fixed outline at about 50% fails the floorplan check's   The floorplan sets the outline as fixed figures, and the check   floorplan check, and its bad case of a die
+                   52% rule                                                     compares the die with them                                       of other figures (run 023)
+   A3    serious   The area target did not follow from the cell target          13,800 um2 with 92,000 cells, spares included                    sign-off goals ``synth_cells`` and
+                                                                                                                                                 ``cell_area_um2`` (run 023)
+   A4    serious   A spare flop with a tied clock is an unclocked register in   Each spare flop takes a gated clock of its own unit              CI's setup check on the placed design;
+                   the placed design's setup check                                                                                               idle power (run 023)
+   A5    serious   A carry-save stage register costs the lane products flops    The trial covers a lane product, a two-term sum and a 32x32      ``make trial`` (run 022)
+                                                                                product in both register forms, and the flop change counts in
+                                                                                the targets
+   A6    minor     Random operands reach few Booth digits of the top positions  Every multiplicand corner is crossed with every digit value at   ``make products``, and its product with
+                                                                                every digit position                                             one wrong bit (run 022)
+   A7    minor     The baseline was release 1.3's                               106,946 cells and 14,859.7 um2 of ECO 1 (run 021)                design plan, section 5.2
+   N1    serious   By the trial's figures the new form saves about 1,000 cells  The targets stay as given. The block's figures and the three     sign-off goals, listed in tb/pending with
+                   of the block's products, far from the 15,000 that 92,000     attempts are recorded, and the miss stays listed                 the best figure (runs 022, 023)
+                   cells needs
+   N2    serious   At 56% after placement the block holds about 14,200 um2 of   The plan states that the limit is the final layout's figure as   sign-off goal ``cell_area_um2`` (run 023)
+                   cells, so 13,800 um2 with spares is missed                   the sign-off command counts it
+   N3    serious   Every stage-1 arrival of the trial is over 937.5 ps, so the  The trial states that each build meets the clock by synthesis's  the block's placed and routed timing
+                   forms were not compared at met timing                        own estimate, with buffered wide nets, and that its netlist      (run 023)
+                                                                                arrivals overstate; the block is judged on its layout
+   N4    minor     The two-term sum's tallest column is 20, above the first     The plan names the rule: the first stage cuts to the largest     ``make products`` on the two-term sums
+                   height the plan listed (13)                                  Dadda height below the tallest column                            (run 022)
+   N5    minor     At four lanes a lane needs two row products and two row      The table is labelled as at two lanes per grid                   ``make bench-lanes`` at four lanes
+                   factors, not one
+   N6    minor     With every input of a spare flop tied low, its scan enable   A spare flop's D is tied low, its scan enable is ``scan_en``,    scan shift check through every chain
+                   is low and it breaks its chain                               its scan input and output are in the chain and its clock takes   (run 023)
+                                                                                a gate; only the gates' outputs are open
+   N7    minor     A spare flop near the network pins could take a ``clk``      Each flop takes a gate of its group's unit and joins a chain of  crossings check; scan shift check (run
+                   gate and land on the ``net_clk`` chain                       its own clock; a flop on a ``net_clk`` gate goes to chain 8      023)
+   N8    minor     One tie cell drives every input of a group, 45 loads         Kept at one tie cell a group: neither the library nor the        sign-off electrical check (run 023)
+                                                                                specification limits fanout, and a change that needs a high
+                                                                                input takes a spare inverter
+   N9    minor     The plan gave no count or threshold voltage of the spare     The plan gives both                                              design plan, section 13
+                   cells
+   N10   minor     Section 5.2 still gave 2,500 and 4,000 cells, and other      Corrected in the plan                                            design plan, sections 5.1, 5.2, 12
+                   figures disagreed
+   ====  ========  ===========================================================  ===============================================================  ==========================================
+
+4 Findings from the reference model
 ===================================
 
 The physics test of the reference model (``python3 model/test_model.py``)

@@ -243,23 +243,26 @@ The units and their modules are listed below.
 
 .. table:: Units
 
-   ============  ==================  ==================================================================
-   Unit          Module              Function
-   ============  ==================  ==================================================================
-   Input         ``net_rx``          input FIFO, force FIFO, network reset handshake, particle buffers
-   Sequencer     ``pme_ctrl``        phases, configuration registers, admission, force slot count
-   Spline        ``spline``          mesh coordinates, weights and derivatives for both grids
-   Grid array    ``grid_array``      the lanes and both bank units
-   Lanes         ``lane`` x 2L       spread products, gather multiply-accumulate
-   Bank units    ``grid_bank`` x 2   address mapping, read-modify-write, forwarding, clear, streams
-   K-space       ``kspace``          influence table, phase factor and influence multiply
-   FFT link      ``fft_link``        credit counters, receive buffer, transfer sequencing
-   Force         ``force_sum``       lane reduction, grid average, charge and scale multiply
-   Wrappers      ``grid_ram``,       SRAM, clock gate and synchronizer wrappers
+   ============  ======================  ==================================================================
+   Unit          Module                  Function
+   ============  ======================  ==================================================================
+   Input         ``net_rx``              input FIFO, force FIFO, network reset handshake, particle buffers
+   Sequencer     ``pme_ctrl``            phases, configuration registers, admission, force slot count
+   Spline        ``spline``              mesh coordinates, weights and derivatives for both grids
+   Grid array    ``grid_array``          the lanes and both bank units
+   Lanes         ``lane`` x 2L           spread products, gather multiply-accumulate
+   Bank units    ``grid_bank`` x 2       address mapping, read-modify-write, forwarding, clear, streams
+   K-space       ``kspace``              influence table, phase factor and influence multiply
+   FFT link      ``fft_link``            credit counters, receive buffer, transfer sequencing
+   Force         ``force_sum``           lane reduction, grid average, charge and scale multiply
+   Products      ``pipe_multiplier``,    two-stage product, Booth recoding and carry-save tree,
+                 ``booth_product``,      final add
+                 ``product_finish``
+   Wrappers      ``grid_ram``,           SRAM, clock gate and synchronizer wrappers
                  ``wide_ram``,
                  ``clock_gate``,
                  ``sync_cell``
-   ============  ==================  ==================================================================
+   ============  ======================  ==================================================================
 
 The top ``pme`` holds the port registers, the reset registers of both
 domains and the units. Inside the block the core reset is ``core_reset``
@@ -269,15 +272,24 @@ is ``net_reset``. ``test_enable`` is ``scan_en`` and goes only to clock gates.
 5.2 Size
 --------
 
-The block's planned size is 108,000 standard cells at two lanes per grid,
-taken from the first synthesis (run 001, 107,902 cells). The first estimate
-of 50,000 cells was made by unit before synthesis. The approved list has no
-full adder or majority cell, so every compressor of a multiplier is built
-from XOR, AOI and OAI cells, and a 32x18 product takes about 2,500 cells and
-a 32x32 about 4,000. The grid array and the k-space
-unit hold most of these products, so the block is about twice the first
-estimate. Keeping every register by name adds about 5%. The signed-off
-netlist holds 107,430 cells (run 009).
+The block's first size was 108,000 standard cells at two lanes per grid,
+taken from the first synthesis (run 001, 107,902 cells), about twice the
+estimate of 50,000 made by unit before synthesis. Keeping every register by
+name adds about 5%. Release 1.3 with ECO 1 holds 106,946 cells, 16,311 of
+them flops, and 12,008 um2 of standard cells at synthesis. The products hold
+about half of the cells: the ten products built as ``pipe_multiplier`` in the
+k-space, spline and force units took 36,058 cells, and the four products of
+each lane about 6,600 of its 10,880 by the trial's figures (run 022).
+
+Release 2.0 rebuilds every product in the form of section 12. Its netlist
+holds 102,179 cells, 15,695 of them flops, and 11,845 um2 at synthesis. The
+ten ``pipe_multiplier`` products take 32,786 cells. Synthesized with every
+product kept as a module of its own, which costs 4,670 cells across the
+boundaries, the product logic without its registers is 62,577 of 106,849
+cells and 5,584 um2. The release's targets are 92,000 cells at synthesis and
+13,800 um2 of standard cells in the final layout, spare cells included, as
+the sign-off command counts them. Neither is met, as section 12.3 and run 022
+show.
 
 5.3 Unit interfaces
 -------------------
@@ -477,29 +489,29 @@ of ``grid_array`` are valid only in the cycle of ``acc_valid``.
 7.1 Outline
 -----------
 
-The die is a 3:2 rectangle with its long edges north and south. The RTL and
-this outline are frozen, so the outline below is the block's from here on. Its size is
-set by the first synthesis (run 001): 12,127 um2 of standard cells and
-19,663 um2 of macros fill 52% of a core of 61,135 um2. The height is the
-multiple of 2.16 um nearest the square root of two thirds of that area, and
-the width is 1.5 times the height. The step of 2.16 um is a common multiple
-of the 0.27 um row and the 0.048 um M4 track, so macros flush with both long
-edges keep their pins on tracks. The core is the whole die, but the rows
-stop one row short of the north and south edges. A row on either edge would
-centre its outer rail on the die edge, and half of that rail and the grid's
-vias onto it would lie outside the die. The figures are listed below.
+The die is a 3:2 rectangle with its long edges north and south, 301.32 um
+by 200.88 um. The chip has reserved this outline for the block, so the
+floorplan sets it as fixed figures, and the floorplan check compares the die
+with them. Until release 1.3 the outline was sized from the first synthesis
+(run 001): 12,127 um2 of standard cells and 19,663 um2 of macros filled 52%
+of it. The height is a multiple of 2.16 um, a common multiple of the
+0.27 um row and the 0.048 um M4 track, so macros flush with both long edges
+keep their pins on tracks. The core is the whole die, but the rows stop one
+row short of the north and south edges. A row on either edge would centre
+its outer rail on the die edge, and half of that rail and the grid's vias
+onto it would lie outside the die. The figures are listed below.
 
 .. table:: Outline
 
-   =============================  ============
-   Figure                         Value
-   =============================  ============
-   Die width                      301.32 um
-   Die height                     200.88 um
-   Die area                       60,529 um2
-   Utilization, first floorplan   52.52%
-   Utilization after placement    56.0%
-   =============================  ============
+   =============================  ============  ============
+   Figure                         Release 1.3   Release 2.0
+   =============================  ============  ============
+   Die width                      301.32 um     301.32 um
+   Die height                     200.88 um     200.88 um
+   Die area                       60,529 um2    60,529 um2
+   Utilization, first floorplan   52.52%        UTIL_FP
+   Utilization after placement    56.0%         UTIL_PL
+   =============================  ============  ============
 
 7.2 Macros
 ----------
@@ -749,3 +761,157 @@ uncertainty, against 909 ps.
    ==============================================  ==========================================
 
 The block is one level, so flat timing across a hierarchy does not apply.
+
+12 Products
+===========
+
+12.1 Form
+---------
+
+Every product of the block is a radix-4 Booth-recoded multiplier in
+``booth_product``, with its final add in ``product_finish``. A signed
+multiplier of B bits gives ceil(B/2) digits from -2 to +2, each selecting 0,
+A, 2A or their negation as a row of A+1 bits. A negative digit inverts its
+row and adds one in the row's lowest column. The sign bit of every row is
+inverted, which adds 2^(A+2j) to row j, and one constant row takes all of
+these back, so that no row is sign extended. A subtracted term takes every
+digit negated.
+
+The rows, the negation bits and the constant form a matrix of columns, cut
+below column ``RESULT_LSB + RESULT_WIDTH``, the first that is not kept, so
+every product wraps there as the plain product does. The columns are reduced
+by the Dadda plan with full adders (3:2 counters) and half adders, which
+synthesis builds from the approved XOR, XNOR, AOI and OAI cells. The first
+stage cuts the columns to the largest of the heights 2, 3, 4, 6, 9, 13, 19
+and 28 that lies below the tallest column (20 in the two-term sum), and each
+further stage to the next lower one. The
+approved list has no full adder or majority cell. A two-term sum, such as
+the k-space phase product a c - b s, puts both terms into one matrix and
+has one final add. The columns below ``RESULT_LSB`` are added only for their
+carry into the lowest kept column, so every kept bit equals the plain
+product's.
+
+12.2 Stage register
+-------------------
+
+Every product keeps its two stages, its clock gate for each stage and its
+latency. Stage 1 registers the product in one of two forms, chosen for each
+product by the trial of section 12.3.
+
+* Carry-save: both reduced rows of the kept columns and the carry from the
+  columns below, 2W+1 bits for W kept bits. Stage 2 adds them.
+* Added: stage 1 adds the rows, and registers the W kept bits. Stage 2 holds
+  them again.
+
+The products and their forms are listed below, at two lanes per grid. At
+four lanes a lane holds two row products and two row factors.
+
+.. table:: Products and stage registers
+
+   ==========  =========================  ======  ==========  ===========  ==========  ===============
+   Unit        Product                    Count   Operands    Kept bits    Form        Stage 1 flops
+   ==========  =========================  ======  ==========  ===========  ==========  ===============
+   Lane        point and derivative       2 x 2L  32 x 18     [47:16]      added       32
+   Lane        row product                1 x 2L  32 x 18     [47:16]      added       32
+   Lane        row factor                 1 x 2L  18 x 18     [33:16]      added       18
+   K-space     phase, two terms           2       2 x 32x18   [47:16]      carry-save  65
+   K-space     influence scale            4       32 x 32     [55:24]      carry-save  65
+   Spline      wide product               1       33 x 33     [44:16]      carry-save  59
+   Spline      cube of t and of s         2       17 x 17,    [31:16],     carry-save  33, 35
+                                                  18 x 18     [32:16]
+   Force       charge and scale           1       32 x 33     [55:16]      carry-save  81
+   ==========  =========================  ======  ==========  ===========  ==========  ===============
+
+12.3 Trial
+----------
+
+Before the change, one lane 32x18 product (P1), one k-space two-term 32x18
+sum (P2) and one 32x32 product (P3) were synthesized on the approved list at
+SS against 937.5 ps, each between operand registers, in today's form
+(``*`` on two operand slices) and in both new forms. Synthesis sizes each
+build until it just meets the clock, so the figures compare at the same
+stage timing. The operand registers are not counted. The results are listed
+below (run 022).
+
+.. table:: Product trial at SS
+
+   =======  ==========  ======  ======  ===========  ================  ================
+   Product  Form        Cells   Flops   Area (um2)   Stage 1 (ps)      Stage 2 (ps)
+   =======  ==========  ======  ======  ===========  ================  ================
+   P1       today       1,977   82      188.5        982.5             929.6
+   P1       carry-save  1,936   97      190.6        977.6             925.3
+   P1       added       1,949   64      187.8        981.6             92.7
+   P2       today       4,369   206     410.3        1,008.2           961.6
+   P2       carry-save  3,813   97      364.2        1,011.7           925.9
+   P2       added       4,007   64      378.7        966.6             93.3
+   P3       today       3,229   112     307.2        971.4             933.5
+   P3       carry-save  3,297   97      314.6        996.6             935.5
+   P3       added       3,419   64      323.8        967.1             93.2
+   =======  ==========  ======  ======  ===========  ================  ================
+
+The trial's clock has no uncertainty. Synthesis judges each build by its own
+estimate of the layout, which buffers the wide nets, and every build meets
+937.5 ps by that estimate with 0 to 5 ps to spare. The stage times above are
+the written netlist's arrivals with estimated wires, before the wide nets are
+buffered, so they overstate the layout's, and the block's own timing is
+judged on its layout. The added form is the smaller lane product, by 1.5% in
+area, and the carry-save form the smaller two-term sum and 32x32 product, by
+3.8% and 2.8% in area. The lane products therefore register the added form,
+and every other product the carry-save form. Run 022 also repeats the trial
+at 900 and 975 ps, where the order holds.
+
+Today's products were far smaller than the 2,500 and 4,000 cells that the
+first plan had estimated, and the new form saves little on them. The two-term
+sum gains 11% in area, the lane product 0.4%, and the 32x32 product is 2.4%
+larger in the new form. Section 5.2 gives the block's figures.
+
+13 Spare cells
+==============
+
+Spare cells let a later functional change be made in metal only. They stand
+in groups at the points of a lattice of 12 columns and 8 rows over the die,
+a pitch of 25.11 um, wherever a group fits on two rows within 6 um of its
+point, and one group stands beside each run of pin registers, in place of
+the lattice point there. Every unit's region holds at least one group. A
+unit's region is found from the placement: a group belongs to the unit with
+most cells in its lattice cell, or in the cells around it. A group holds the
+cells listed below, 27 cells and 2.2 um2, all of them regular Vt but the tie
+cell, which the design uses in low Vt only.
+
+.. table:: Spare group
+
+   =====================  ======  ============================================
+   Cell                   Count   Use
+   =====================  ======  ============================================
+   SDFHx1_ASAP7_75t_R     2       scan flop
+   NAND2xp5_ASAP7_75t_R   6       two-input NAND
+   NOR2xp33_ASAP7_75t_R   6       two-input NOR
+   INVx1_ASAP7_75t_R      8       inverter
+   AOI22xp5_ASAP7_75t_R   1       and-or-invert
+   OAI22xp5_ASAP7_75t_R   1       or-and-invert
+   XOR2xp5_ASAP7_75t_R    1       exclusive or
+   BUFx2_ASAP7_75t_R      1       buffer
+   TIELOx1_ASAP7_75t_L    1       ties the group's inputs low
+   =====================  ======  ============================================
+
+Every input of a gate and the data input of each spare flop are tied low
+through the group's tie cell, 45 pins, and the gates' outputs are left open.
+The cells are placed before global placement, fixed, and held from repair,
+resizing and buffering. Their nets other than the tie net are not held, so
+the clock tree, the scan enable tree and hold repair treat them like any
+other. A spare flop may not be unclocked, because the placed design's setup
+check reports an unclocked register pin. Each spare flop therefore takes the
+gated clock of the nearest clock gate of its group's unit that clocks flops
+alone, so it stops when the unit is idle and runs in shift. A gate that also
+clocks gates or macros stands near the root of its unit's tree, and a spare
+flop on it lengthened the whole register tree by about 60 ps. Its scan enable
+comes from the nearest leaf of the ``scan_en`` tree.
+
+The spare flops are stitched into the scan chains of their own clock, so a
+flop on a ``net_clk`` gate goes to chain 8. A flop that is tested in shift can
+be used by a later change without doubt about its function. Each chain takes
+them in pairs, which keeps its polarity at the scan output, and always the
+chain that is shortest so far, which keeps the chains balanced. Capture
+loads a known zero. Every check that counts cells or flops lists the spare
+cells on a line of their own. The final layout holds 58 groups, 1,566 cells,
+116 of them flops, and 127.7 um2, 0.86% of the standard-cell area (run 023).
