@@ -116,14 +116,15 @@ proc constrain_pins {} {
 # connections. The zones still fail a port that has none.
 proc place_block_pins {} {
   constrain_pins
-  set table [open $::pins(places) r]
+  set places [expr {[info exists ::env(PIN_PLACES)] ? $::env(PIN_PLACES) : $::pins(places)}]
+  set table [open $places r]
   set placed 0
   while {[gets $table line] >= 0} {
     if {[string match #* $line] || $line eq ""} continue
     lassign [split $line \t] name layer x0 y0 x1 y1
     set bterm [[block] findBTerm $name]
     if {$bterm eq "NULL"} {
-      error "pin $name of $::pins(places) is not a port of the block"
+      error "pin $name of $places is not a port of the block"
     }
     foreach bpin [$bterm getBPins] {
       odb::dbBPin_destroy $bpin
@@ -141,7 +142,7 @@ proc place_block_pins {} {
     incr ports
   }
   if {$placed != $ports} {
-    error "$placed pins placed from $::pins(places) for $ports ports"
+    error "$placed pins placed from $places for $ports ports"
   }
-  puts "pins placed from $::pins(places): $placed"
+  puts "pins placed from $places: $placed"
 }

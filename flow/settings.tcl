@@ -50,8 +50,7 @@ set macro_pins_east  MY
 # Pins
 # ============================================================================
 
-set pins(places)       [expr {[info exists ::env(PIN_PLACES)] ? $::env(PIN_PLACES) \
-                                : [file join [file dirname [info script]] pin_places.tsv]}]
+set pins(places)       flow/pin_places.tsv   ;# release 1.3's pins, PIN_PLACES in a bad case
 set pins(ver_layers)   {M5 M7}
 set pins(hor_layers)   {M4 M6}
 set pins(clearance)    2.16      ;# from a macro's outline to the first pin
