@@ -674,8 +674,9 @@ their places are listed below.
 
 Every flip-flop is swapped for its scan twin (SDFH) after the floorplan. The
 twin has only QN, so each flop of a chain inverts. After a first placement the
-flops are stitched by location into eight chains on ``clk`` of 1,872 flops
-and one chain on ``net_clk`` of 1,334. Each chain runs up the west half
+flops are stitched by location into eight chains on ``clk`` and one on
+``net_clk``, of 1,809 and 1,339 flops in release 2.0 with the spare flops
+(1,872 and 1,334 in release 1.3). Each chain runs up the west half
 of its slab and down the east half, so it starts and ends near the south edge.
 A synchronizer's first stage is always followed in its chain by its own second
 stage, so no chain ends on a first stage. After the clock tree the chains are
