@@ -50,6 +50,10 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      cases
    021   c03c4d1     ECO 1, whole   +33.1      0         +10.9    0         0      14,860      +10 cells
                      sign-off PASS
+   022   59c46c9     synthesis,     -          -         -        -         -      11,845      102,179
+                     products
+   023   0fd6a02     whole          +40.4      0         +11.2    0         0      14,864      102,179
+                     sign-off FAIL
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -84,3 +88,5 @@ figures after repair, at SS for setup and at FF for hold.
 * 019_signoff.rst: macro leads set again on the routed wires, and SIGNOFF PASS from a clean checkout
 * 020_eco1_cases.rst: the ECO 1 cases, which fail on release 1.3 and pass on the ECO, and the faults the ECO's bench found
 * 021_eco1_signoff.rst: the ECO script on release 1.3's database, its frozen check and goals, and the sign-off of both releases from a clean checkout
+* 022_products.rst: cells by unit and kind, the product trial, the three attempts at the cell target and the product comparison
+* 023_release20.rst: release 2.0 from a clean checkout, the spare cells, the pins kept from release 1.3, and the open goals
