@@ -17,7 +17,11 @@ The verdict was SIGNOFF FAIL, for two reasons:
   14,864 um2 against 13,800 and 135.08 mW against 134.8 (section 4).
 
 Both are listed in tb/pending since commit 35c7f58, the equivalence row as a
-fault of the command ('tool:'), so the same build reads SIGNOFF OPEN. The
+fault of the command ('tool:'). ``make signoff`` from a second clean clone,
+of commit 35c7f58, built the same final DEF, passed every own check again and
+gave SIGNOFF OPEN (27 checks passed; open: equiv, goals) after 72 minutes.
+Its release run was stopped at the end of the session, since the first
+clone's had already failed on the same open items. The
 command's release bars cannot pass while anything is open, so ``--release``
 fails too (section 5). The layout is byte for byte that of the working build
 (final DEF sha256 353bd326), and its LEF equals release 1.3's.
