@@ -594,18 +594,22 @@ than left to the tree builder, in four steps:
    alone. Asked to build the lead as skew, the tree builder had chosen
    between a shallow tree and one of twice the buffers from one placement to
    the next (Run 017: Global routing without overflow, sign-off, section 5).
-2. A unit gate that clocks macros clocks its registers through two BUFx4
-   delay buffers beside it. The tree builder balances the registers behind
+2. A unit gate that clocks macros clocks its registers through three BUFx4
+   delay buffers beside it (two before release 2.0's macro gates). The tree builder balances the registers behind
    them with the rest, so it feeds the gate that much earlier.
 3. Once the register tree stands, the macros on one source form a group: the
    eight grid bank macros of each grid below its grid gate, the four influence
    table macros below the k-space gate, and the two particle buffer macros,
    which are not gated. A group below a gate hangs on the gate's output,
    ahead of the delay buffers. The ungated group takes the latest net of the
-   register tree within 150 um of it whose arrival leaves 150 ps, and 0.6 ps
-   for each um to the group, for the group's own tree. Each group gets a
-   root buffer there, a BUFx12f beside each macro's clock pin, and a tree of
-   its own between them, built with a skew limit of 5 ps. The clock pins of
+   register tree within 150 um of it whose arrival leaves 175 ps, and 0.6 ps
+   for each um to the group, for the group's own tree (150 ps before release
+   2.0). Each group gets a root buffer there, a BUFx12f beside each macro's
+   clock pin, and a tree of its own between them, built with a skew limit of
+   5 ps. Since release 2.0 each macro has a clock gate of its own (section
+   8.1), which the flow gives an ICGx4 cell and places 2 um further into the
+   core than the pin buffer, between the group's tree and the buffer. The
+   tree ends at the gates' clock pins. The clock pins of
    the macros in the north row face the die edge at the top of a channel
    that holds no rows, so their buffers stand at the nearest free place in
    the core, 22 to 43 um from the pin in the layout of run 018.
@@ -639,7 +643,7 @@ its unit has work offered or in flight, so an idle block clocks only the
 sequencer, the core side of ``net_rx``, the reset registers, the FFT pin
 registers, the influence table write registers and the particle buffer macros.
 The grid bank and influence table macros are clocked through their unit's
-gates. Every enable is an OR of register outputs and of strobes decoded from
+gates, and every macro through a gate of its own (section 8.1). Every enable is an OR of register outputs and of strobes decoded from
 registers, because a unit gate is clocked well ahead of the registers
 below it. Each unit asserts at every ``clk`` edge that no input strobe or
 result arrives while its gate is closed.
@@ -686,6 +690,30 @@ registers, whose skew is held to 5% of the period, so the two leaves of each
 chain whose arrival lies nearest the register mean open and close it.
 ``scan_en`` drives a tree of 779 buffers in five levels, and every clock gate
 takes it on its test enable.
+
+8.1 Macro clock gates
+---------------------
+
+A macro's clock pin takes most of its power: the macro's Liberty view gives
+1.345 pJ for each edge of its clock and 0.013 pJ for an edge at a signal pin.
+Up to release 2.0's first layout the grid bank macros were clocked whenever
+their grid's gate was open and the particle buffer macros at every edge, so
+on the workload the 22 macros' clock pins took 52.6 mW of the block's
+135.08 mW (run 023), while the bank macros were enabled in about 18% of the
+cycles and the particle buffer macros in 2.7%. Release 2.0 clocks each macro
+through a clock gate of its own (``u_clock_gate`` in ``grid_ram`` and
+``wide_ram``), enabled by the macro's own enable. A macro that is not enabled
+does nothing at an edge: it keeps its contents, and the design does not use
+its output until its next read, which the bench's macro model checks by
+scrambling the output at every edge without an enable. With the gate the
+output holds instead, so the bench no longer sees whether the design would
+use a stale output of a macro that is not read. The enable is the macro's
+``ce_in``: a register in the bank units, and a decode of registers in the
+k-space unit and ``net_rx``. The gate takes ``scan_en`` on its test enable
+like every other gate. The gate adds its delay to the macro's clock path,
+so a unit gate that clocks macros has a third delay buffer and an ungated
+group leaves 175 ps for its own tree; the lead is measured and set at the
+macro's clock pin as before.
 
 9 Power grid
 ============

@@ -81,11 +81,11 @@ proc center_of {inst} {
 }
 
 # The scan enable tree, the unit clock delays, the buffers that the clock
-# stage adds to the macro trees and the spare cells with their tie nets are
-# built by hand and stay as built. The tree builder must reconnect the
-# spare flops' clock pins, which dont_touch forbids, so the clock stage
-# leaves them free until its trees stand.
-proc keep_hand_built {{spare_flops 1}} {
+# stage adds to the macro trees, the macros' own clock gates and the spare
+# cells with their tie nets are built by hand and stay as built. The clock
+# stage must reconnect the macros' gates and the spare flops' clock pins,
+# which dont_touch forbids, so it leaves them free until its trees stand.
+proc keep_hand_built {{spare_flops 1} {macro_gates 1}} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[string match scan_en_tree_* $name]} {
@@ -93,6 +93,11 @@ proc keep_hand_built {{spare_flops 1}} {
       set_dont_touch [[[$inst findITerm Y] getNet] getName]
     } elseif {[string match unit_clock_delay_* $name] || [string match macro_clock_* $name]} {
       set_dont_touch $name
+    } elseif {$macro_gates && [[$inst getMaster] isBlock]} {
+      set gate [macro_gate $inst]
+      if {$gate ne ""} {
+        set_dont_touch [$gate getName]
+      }
     } elseif {[is_spare $name]} {
       set master [[$inst getMaster] getName]
       if {$spare_flops || ![string match SDF* $master]} {
@@ -182,6 +187,54 @@ proc macro_instances {} {
     }
   }
   return $macros
+}
+
+# The clock gate of a macro, or "". Each macro is clocked through a gate of
+# its own, enabled by the macro's enable. Synthesis connects the gate's
+# output to the macro's clock pin; from the clock stage on, the macro's pin
+# buffer stands between them. The macro's clock tree ends at the gate's
+# clock pin.
+proc macro_gate {inst} {
+  set net [[$inst findITerm $::cts(macro_pin)] getNet]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $inst
+            && ![string match macro_clock_pin_* [[$load getInst] getName]]} {
+          error "the clock gate [$cell getName] of macro [$inst getName] drives other pins"
+        }
+      }
+      return $cell
+    }
+    if {![string match macro_clock_pin_* [$cell getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+# The pin where a macro's clock tree ends: its gate's clock pin, or the
+# macro's own clock pin where it has no gate
+proc macro_clock_iterm {inst} {
+  set gate [macro_gate $inst]
+  if {$gate ne ""} {
+    return [$gate findITerm CLK]
+  }
+  return [$inst findITerm $::cts(macro_pin)]
 }
 
 # Plain instance name, without escapes, so that one pattern fits every

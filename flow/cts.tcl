@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] netlist.tcl]
 
 load_stage $layout_dir/pme_placed.def {ss ff}
 read_sdc $::env(SDC_FUNC)
-keep_hand_built 0
+keep_hand_built 0 0
 
 # ============================================================================
 # Unit clock gates
@@ -52,7 +52,9 @@ detailed_placement
 
 # Every macro is clocked 50 ps ahead of the registers it talks to, which
 # eases its hold and gives its read path the same margin. The source of a
-# macro's clock is the port or the unit gate above it.
+# macro's clock is the port or the unit gate above it. A macro behind a
+# clock gate of its own is clocked through that gate, which stands beside
+# the macro's pin buffer, and its tree ends at the gate's clock pin.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [driver_of $net]
@@ -76,11 +78,23 @@ set macros [macro_instances]
 array set macro_source {}
 array set macro_net {}
 set macro_pins {}
+array set macro_end {}
 foreach inst $macros {
-  set pin [$inst findITerm $cts(macro_pin)]
+  set pin [macro_clock_iterm $inst]
+  set macro_end([$inst getName]) $pin
   set macro_source([$inst getName]) [clock_source [$pin getNet]]
   set macro_net([$inst getName]) [$pin getNet]
   lappend macro_pins [plain_name $inst]/$cts(macro_pin)
+}
+
+# The macros' own gates take the cell of cts(macro_gate_cell) in place of
+# the smallest gate that synthesis gives them, as the unit gates do
+set macro_gate_master [[ord::get_db] findMaster $cts(macro_gate_cell)]
+foreach inst $macros {
+  set gate [macro_gate $inst]
+  if {$gate ne ""} {
+    $gate swapMaster $macro_gate_master
+  }
 }
 
 # The macros are taken off the clock before the register tree is built, so
@@ -89,7 +103,7 @@ foreach inst $macros {
 # macros on one source gets a tree of its own once the register tree
 # stands.
 foreach inst $macros {
-  [$inst findITerm $cts(macro_pin)] disconnect
+  $macro_end([$inst getName]) disconnect
 }
 
 # A unit gate that clocks macros clocks its registers through a short
@@ -247,7 +261,9 @@ foreach {source members} $groups {
   $root setPlacementStatus PLACED
 
   # Each macro's 25 fF pin is driven by a buffer of its own beside it, so
-  # the group's tree sees small and equal sinks
+  # the group's tree sees small and equal sinks. A macro's own gate stands
+  # ahead of the buffer, further into the core, and the tree ends at the
+  # gate.
   foreach inst $members {
     set pin [$inst findITerm $cts(macro_pin)]
     lassign [iterm_center $pin] pin_x pin_y
@@ -257,7 +273,19 @@ foreach {source members} $groups {
     incr pin_index
     set buffer [new_inst $cts(macro_pin_buffer) $pin_name]
     set pin_net [new_net $pin_name]
-    [$buffer findITerm A] connect $root_net
+    set gate [macro_gate $inst]
+    if {$gate ne ""} {
+      set gated_net [$pin getNet]
+      $pin disconnect
+      [$buffer findITerm A] connect $gated_net
+      $macro_end([$inst getName]) connect $root_net
+      set gate_x [expr {$pin_x + $side * ($cts(macro_pin_gap) + $cts(macro_gate_gap))}]
+      $gate setLocation [to_dbu $gate_x] [to_dbu $pin_y]
+      $gate setPlacementStatus PLACED
+      set_dont_touch [$gate getName]
+    } else {
+      [$buffer findITerm A] connect $root_net
+    }
     [$buffer findITerm Y] connect $pin_net
     $pin connect $pin_net
     $buffer setLocation [to_dbu [expr {$pin_x + $side * $cts(macro_pin_gap)}]] [to_dbu $pin_y]

@@ -102,11 +102,15 @@ set_case_analysis 0 [get_ports $scan(enable)]
 # Arrivals and slews are the latest over the corners loaded, the slow
 # corner's.
 
-# The group root above a macro's pin buffer
+# The group root above a macro's pin buffer, through the macro's own gate
 proc macro_root_above {buffer} {
   set inst $buffer
   for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [driver_of [[$inst findITerm A] getNet]]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || $input eq ""} {
+      set input [$inst findITerm CLK]
+    }
+    set driver [driver_of [$input getNet]]
     if {![string match *dbITerm* $driver]} break
     set inst [$driver getInst]
     if {[string match macro_clock_root_* [$inst getName]]} {

@@ -217,7 +217,7 @@ set cts(macro_pin)         clk
 set cts(macro_lead)        50        ;# ps, macros clocked ahead of the registers
 set cts(unit_gate_cell)    ICGx4_ASAP7_75t_R
 set cts(unit_delay_buffer) BUFx4_ASAP7_75t_R
-set cts(unit_delay_stages) 2         ;# delay buffers between a gate and its registers
+set cts(unit_delay_stages) 3         ;# delay buffers between a gate and its registers
 
 # Macro trees, built after the register tree: a root buffer on the group's
 # source, a buffer beside each macro's clock pin, and delay buffers ahead
@@ -225,8 +225,10 @@ set cts(unit_delay_stages) 2         ;# delay buffers between a gate and its reg
 set cts(macro_root_buffer) BUFx4_ASAP7_75t_R
 set cts(macro_pin_buffer)  BUFx12f_ASAP7_75t_R
 set cts(macro_pin_gap)     3.0       ;# um from the pin into the core
+set cts(macro_gate_cell)   ICGx4_ASAP7_75t_R
+set cts(macro_gate_gap)    2.0       ;# um from a macro's pin buffer on to its gate
 set cts(macro_tap_reach)   150.0     ;# um, ungated groups: tree nets within reach
-set cts(macro_tree_room)   150.0     ;# ps, ungated groups: room left for the
+set cts(macro_tree_room)   175.0     ;# ps, ungated groups: room left for the
 set cts(macro_tree_per_um) 0.6       ;# group's tree, and per um to the group
 set cts(macro_trim_full)   40.0      ;# ps, whole delay buffers above this
 set cts(macro_trim_most)   8         ;# whole delay buffers at most

@@ -240,12 +240,13 @@ module grid_bank #(
     assign read_data_q[b] = read_data;
 
     grid_ram u_ram (
-      .clk        (clk),
-      .enable     (enable_q[b]),
-      .write      (write_q[b]),
-      .address    (address_q[b]),
-      .write_data (write_data),
-      .read_data  (macro_data)
+      .clk         (clk),
+      .enable      (enable_q[b]),
+      .test_enable (test_enable),
+      .write       (write_q[b]),
+      .address     (address_q[b]),
+      .write_data  (write_data),
+      .read_data   (macro_data)
     );
 
     assign sources = {lane_read, lane_write, stream_read, stream_write, clear_active};

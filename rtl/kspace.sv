@@ -295,12 +295,13 @@ module kspace #(
     assign macro_address = write_pending ? write_word[7:0] : read_word[7:0];
 
     wide_ram u_ram (
-      .clk        (unit_clk),
-      .enable     (macro_write | macro_read),
-      .write      (macro_write),
-      .address    (macro_address),
-      .write_data ({write_upper, staging}),
-      .read_data  (table_data_out[macro])
+      .clk         (unit_clk),
+      .enable      (macro_write | macro_read),
+      .test_enable (test_enable),
+      .write       (macro_write),
+      .address     (macro_address),
+      .write_data  ({write_upper, staging}),
+      .read_data   (table_data_out[macro])
     );
   end
 

@@ -365,12 +365,13 @@ module net_rx (
     assign bank_address = bank_write ? write_pointer[8:1] : read_pointer[8:1];
 
     wide_ram u_ram (
-      .clk        (clk),
-      .enable     (bank_write | bank_read),
-      .write      (bank_write),
-      .address    (bank_address),
-      .write_data (head_data),
-      .read_data  (bank_data[bank])
+      .clk         (clk),
+      .enable      (bank_write | bank_read),
+      .test_enable (test_enable),
+      .write       (bank_write),
+      .address     (bank_address),
+      .write_data  (head_data),
+      .read_data   (bank_data[bank])
     );
   end
 
