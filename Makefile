@@ -148,6 +148,14 @@ trial: $(TRIAL_TABLES)
 include tools/products.mk
 
 # ============================================================================
+# Directed bench of review finding E6
+# ============================================================================
+
+# The network reset handshake of net_rx under the finding's sequence at N/T
+# of 1/8, 1 and 8, and broken copies of net_rx that the bench must fail
+include tools/e6.mk
+
+# ============================================================================
 # Layout
 # ============================================================================
 
