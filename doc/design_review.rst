@@ -90,11 +90,11 @@ The findings are listed below with the run that covers each. Runs are
    E5    minor     The plan's condition for the stale acknowledge of release    The bench runs it at 0.375 and 1/8, where release 1.3 fails      ``second_reset`` at 0.375 (run 020)
                    1.3, 3 T < 4 N, is not where it fails: the fault showed at
                    N/T of 0.4 and below, not at 0.45 to 0.75
-   E6    serious   A network reset in the cleared phase, overlapping a core     The link returns to the request phase and waits for the          no directed bench case; the assertion
-                   reset that held the acknowledge low, let the network side    acknowledge to be seen high again after its reset register       that no acknowledge rises while the
-                   open on that low acknowledge, and at N/T = 1/8 a following   falls. The RTL did so already; section 6.3 now states it         ports are open runs in every bench run
-                   network reset then took a stale acknowledge and corrupted                                                                     (run 020)
-                   the input FIFO (reviewer's reading of the first text)
+   E6    serious   A network reset in the cleared phase, overlapping a core     The link returns to the request phase and waits for the          ``make check-e6``, the directed bench of
+                   reset that held the acknowledge low, let the network side    acknowledge to be seen high again after its reset register       ``net_rx`` at 1/8, 1 and 8, which fails
+                   open on that low acknowledge, and at N/T = 1/8 a following   falls. The RTL did so already; section 6.3 now states it         on two broken copies (run 024); the
+                   network reset then took a stale acknowledge and corrupted                                                                     assertion that no acknowledge rises while
+                   the input FIFO (reviewer's reading of the first text)                                                                         the ports are open, in every bench run
    E7    minor     A core reset ends a release phase early, so net_in_ready     The 8-edge rule is stated for a network reset alone, and both    ``second_reset`` with a core reset at
                    can rise at the 7th edge after ``net_rst_n`` rises; a core   effects of a core reset on a running handshake are in section    1.33 and 8 (run 020)
                    reset in the request phase holds the handshake               6.3

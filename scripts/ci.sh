@@ -49,6 +49,7 @@ mkdir -p build/signoff
 step lib          make lib
 step signoff-function signoff_step signoff/pme.toml build/signoff/ci --only lock,design,bench,coverage
 step bench-lanes  make bench-lanes
+step e6           make check-e6 check-e6-cases
 
 # Flow through global placement
 step flow         make ci-flow

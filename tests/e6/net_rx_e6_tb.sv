@@ -1,78 +1,11 @@
 // ----------------------------------------------------------------------------
 // net_rx_e6_tb.sv : directed bench of review finding E6 on net_rx
 // ----------------------------------------------------------------------------
-// Finding E6 (design review, section 2): a network reset in the cleared phase
-// of a handshake, overlapping a core reset that holds the acknowledge low,
-// must send the link back to the request phase, where it waits for the
-// acknowledge to be seen high again after its reset register falls, and a
-// network reset that follows must take no stale acknowledge (interface
-// specification, section 6.3).
-//
-// net_rx runs alone, between the reset registers of pme.sv, a network source,
-// a force sink and a core side that pops the input FIFO and writes the force
-// FIFO only while it is neither held by the flush request nor in reset, as
-// pme_ctrl does. Every record and force carries its number and a check word,
-// so a record that is lost, repeated, reordered or garbled is seen where it
-// leaves.
-//
-// Trials of kind A drive the finding's sequence: a first network reset, a
-// second one whose first low edge is stepped over every net_clk edge of the
-// first handshake and after it, a core reset of minimum length stepped over
-// the clk edges around the second, and a third network reset stepped over
-// the handshake that follows the core reset. Trials of kind B leave out the
-// second network reset and step the core reset over the first handshake. The
-// second reset is 4 or 7 edges long, since only a longer one lets a core
-// reset that began after the acknowledge rose be seen before the reset
-// register falls at N/T = 1/8. Each trial moves the network clock by 0.37 of
-// the faster period against the core clock.
-//
-// Checks, from the specification:
-//   ports     net_in_ready and net_out_valid low at every edge after one that
-//             sees net_rst_n low (6.1)
-//   eight     for a network reset alone, net_in_ready low at each of the first
-//             8 edges at which net_rst_n is seen high (6.1, 6.3)
-//   bound     net_in_ready high within 123 clk plus 16 net_clk cycles of the
-//             last reset rising, one more net_clk cycle for the sample (6.3)
-//   request   a network reset whose reset register falls while the rst_n pin
-//             holds the acknowledge low, that is with rst_n seen low at a clk
-//             edge before the first edge that sees net_rst_n high, keeps the
-//             ports closed until an acknowledge raised after rst_n rises has
-//             crossed, been dropped and crossed again: no earlier than
-//             2 clk plus 6 net_clk cycles after rst_n rises, and the check
-//             allows one net_clk cycle of that (6.3)
-//   stale     the core side sees no request and holds no acknowledge at a clk
-//             edge at which rst_n is high while the ports are open (6.3,
-//             stale acknowledge and core reset alone)
-//   records   every record leaves the input FIFO intact, once and in order; a
-//             record may be missing only if a network reset was first seen
-//             low at or after the edge that took it; none taken at that
-//             first edge leaves, and none taken before it leaves later than
-//             3 clk cycles after it; none leaves during a core reset (6.1)
-//   forces    every force leaves intact, once and in order; a force may be
-//             missing only if a network reset was first seen low no earlier
-//             than 6 clk plus 5 net_clk cycles before it was written (the
-//             request rises at most 3 clk plus 4 net_clk cycles after that
-//             edge and holds the core within 3 clk more); none written before
-//             that edge leaves after it, because the core side clears its
-//             pointers after it; one written within 3 clk cycles after it
-//             may be written after the FIFOs have been emptied (6.1, 6.3)
-//   drain     after the last handshake of a trial every record and force
-//             that may not be missing leaves within the drain time
-// The run ends with E6 PASS, or E6 FAIL and the first error.
-//
-// Coverage is read inside the unit (define E6_NO_PROBE to leave it out): the
-// run fails unless some trial put a network reset into the cleared phase
-// with the rst_n pin seen low before that reset's first edge seen high, and
-// some trial put a network reset on an acknowledge still seen high after
-// the request fell, where a stale acknowledge could be taken.
-//
-// Plusargs: +ratio=N/T (0.125), +period_ns=T (0.9375), +kinds=ab, +full=1 to
-// step the third reset over every offset for every pair of the other two
-// (else it rotates through them), +busy=1 for a core that ends its phase 0
-// to 3 clk cycles after the request, +dut_asserts=0 to judge by the bench
-// alone, +keep_going=1 to run every trial after an error, +first_trial=N and
-// +last_trial=N to run part of the sweep, +max_trials=N, +verbose=1, and
-// +trace=N to print the link and both sides at every edge of trial N.
+// The run fails unless some trial reached the finding's alignment: a
+// network reset in the cleared phase with the rst_n pin seen low before
+// its first edge seen high. That coverage reads names inside the unit,
+// which E6_NO_PROBE leaves out.
+
 module net_rx_e6_tb;
 
   // --------------------------------------------------------------------------
