@@ -15,6 +15,7 @@ VIEW_THREADS   := 1
 VIEW_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_LEFS      := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 VIEW_COMMON    := flow/settings.tcl flow/common.tcl flow/views.tcl
+VIEW_HOOK      := $(wildcard tools/view_hook.tcl)
 VIEW_SDC_FILES := $(SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl
 
 VIEW_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_DEF=$(FINAL_DEF) RCX_RULES=$(VIEW_RCX_RULES)
@@ -86,12 +87,12 @@ $(VIEWS_DIR)/pme_%.sdc: $(VIEWS_DIR)/constraints_%.sha256
 # so the clock port's driver is not counted into every arc
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call hash_rule,$(VIEWS_DIR)/model_$(corner).sha256,\
   $(FINAL_DEF) $(VIEWS_DIR)/pme_$(corner).spef $(VIEWS_DIR)/pme_func_$(corner).sdc \
-  $(VIEW_LEFS) $(LIBS_$(corner)) $(RC_TCL) $(VIEW_COMMON),$$(PNR_ID))))
+  $(VIEW_LEFS) $(LIBS_$(corner)) $(RC_TCL) $(VIEW_COMMON) $(VIEW_HOOK),$$(PNR_ID))))
 $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(VIEWS_DIR)/model_$(corner).sha256: | $(VIEWS_DIR)/pme_$(corner).spef $(VIEWS_DIR)/pme_func_$(corner).sdc))
 
 $(VIEWS_DIR)/pme_%.lib: $(VIEWS_DIR)/model_%.sha256
-	$(call run_view,$(PNR),model_$*,VIEW_STEP=model VIEW_CORNER=$*)
+	$(call run_view,$(PNR),model_$*,VIEW_STEP=model VIEW_CORNER=$* VIEW_HOOK=$(VIEW_HOOK))
 
 # ============================================================================
 # GDS and the committed views

@@ -272,10 +272,20 @@ if {$step eq "constraints"} {
 # Timing model
 # ============================================================================
 
+# The top's sign-off times the model against the flat block as sign-off
+# times it, so the writer's timer must time each cell arc as sign-off does.
+# Settings of the installed router that make it time otherwise come from
+# the view hook's proc timing_as_signoff.
 if {$step eq "model"} {
+  if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+    source $::env(VIEW_HOOK)
+  }
   load_stage $final_def $corner
   read_spef $spef
   read_sdc $views_dir/pme_func_$corner.sdc
+  if {[llength [info procs timing_as_signoff]]} {
+    timing_as_signoff
+  }
 
   set file $views_dir/pme_$corner.lib
   write_timing_model -library_name pme_$corner -cell_name pme $file.raw
