@@ -74,6 +74,7 @@ endef
 
 $(eval $(call equiv_rule,synth,$(SYNTH_NETLIST)))
 $(eval $(call equiv_rule,placed,$(PLACED_NETLIST)))
+$(eval $(call equiv_rule,routed,$(ROUTED_NETLIST)))
 
 # ============================================================================
 # Bench
