@@ -12,7 +12,7 @@ THREADS := 4
 TOP     := pme
 
 .DELETE_ON_ERROR:
-.PHONY: all lib synth equiv equiv-placed counts check-cells check-cells-cases \
+.PHONY: all lib synth equiv equiv-placed equiv-routed counts check-cells check-cells-cases \
         bench trial ci-flow ci signoff signoff-record clean FORCE
 
 all: synth
@@ -44,6 +44,7 @@ CLEAN_DIRS := $(LIB_DIR) $(SYNTH_DIR) $(EQUIV_DIR)
 
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST := $(LAYOUT_DIR)/$(TOP)_placed.v
+ROUTED_NETLIST := $(LAYOUT_DIR)/$(TOP)_final.v
 
 # ============================================================================
 # Approved cell list
@@ -90,6 +91,8 @@ synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_DIR)/synth.passed
 
 equiv-placed: $(EQUIV_DIR)/placed.passed
+
+equiv-routed: $(EQUIV_DIR)/routed.passed
 
 # ============================================================================
 # Cell checks

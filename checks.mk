@@ -167,7 +167,7 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # The bench runs at two lanes per grid, and bench-lanes at one and four
 own-checks:
 	@status=0; \
-	for check in check-netlists check-scan check-reset-x check-idle-power bench bench-lanes check-e6; do \
+	for check in check-netlists check-scan check-reset-x check-idle-power bench bench-lanes check-e6 equiv-routed; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -5,7 +5,7 @@
 # Each stage restarts from the DEF of the one before. A stage is redone when
 # the hash of its inputs changes: the hash file is rewritten only then.
 
-.PHONY: floorplan scan place picture cts route droute eco gds final-picture layout clock-report \
+.PHONY: floorplan scan place picture cts route droute eco gds final-picture update-picture layout clock-report \
         layout-ci layout-cases check-floorplan check-floorplan-cases check-pin-cases \
         check-limits check-limits-cases spare-summary
 
@@ -334,6 +334,13 @@ $(ROUTED_PNG) $(ROUTED_SMALL) &: $(LAYOUT_DIR)/final_picture.sha256
 
 gds: $(FINAL_GDS)
 final-picture: $(ROUTED_PNG)
+
+# The README's picture: the small picture cut to 800 x 550 pixels and 256
+# colours, so that the committed file stays near 200 kB
+README_PICTURE := doc/figures/pme_routed.png
+
+update-picture: $(ROUTED_SMALL)
+	magick $(ROUTED_SMALL) -strip -resize 800x550! -colors 256 PNG8:$(README_PICTURE)
 layout: $(FINAL_GDS) $(ROUTED_PNG) check-limits spare-summary
 
 # ============================================================================
