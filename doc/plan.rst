@@ -698,9 +698,10 @@ A macro's clock pin takes most of its power: the macro's Liberty view gives
 1.345 pJ for each edge of its clock and 0.013 pJ for an edge at a signal pin.
 Up to release 2.0's first layout the grid bank macros were clocked whenever
 their grid's gate was open and the particle buffer macros at every edge, so
-on the workload the 22 macros' clock pins took 52.6 mW of the block's
-135.08 mW (run 023), while the bank macros were enabled in about 18% of the
-cycles and the particle buffer macros in 2.7%. Release 2.0 clocks each macro
+on the workload the 22 macros' views took 52.7 mW of the block's 135.08 mW,
+48.7 mW of it internal power at their pins (run 023), while the bank macros
+were enabled in about 18% of the cycles and the particle buffer macros in
+2.7%. Release 2.0 clocks each macro
 through a clock gate of its own (``u_clock_gate`` in ``grid_ram`` and
 ``wide_ram``), enabled by the macro's own enable. A macro that is not enabled
 does nothing at an edge: it keeps its contents, and the design does not use

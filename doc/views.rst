@@ -148,21 +148,25 @@ missing or cannot be read. It also fails unless the LEF's signal pins and
 the pins of each Liberty file equal the ports of the RTL top in name, width
 and direction, the LEF has ``VDD`` and ``VSS`` on M9 alone, and the SDC
 files hold no source command, reference pin or driving cell. The worst
-differences on the layout of commit a6b71f6 are listed below, as the
-model's slack less the flat one.
+differences on the layout of release 2.0 (run 025, commit b059aea) are
+listed below, as the model's slack less the flat one.
 
-.. table:: Worst difference between model and flat timing
+.. table:: Worst difference between model and flat timing, run 025
 
    ======  =========  =========  =======================  =======================
    Corner  Setup      Hold       Clock-to-output, late    Clock-to-output, early
    ======  =========  =========  =======================  =======================
-   SS      +0.19 ps   -0.18 ps   -1.11 ps                 -0.82 ps
-   TT      +0.28 ps   -0.26 ps   -0.89 ps                 -0.40 ps
-   FF      +0.22 ps   -0.19 ps   -0.83 ps                 -0.33 ps
+   SS      +0.28 ps   -0.30 ps   -1.58 ps                 -0.56 ps
+   TT      +0.18 ps   -0.20 ps   -1.04 ps                 -0.38 ps
+   FF      +0.15 ps   -0.18 ps   -0.75 ps                 -0.29 ps
    ======  =========  =========  =======================  =======================
 
 Each corner compares 401 inputs and 398 outputs. ``scan_en`` is untimed on
-both sides. The check took 1 minute 40 seconds with four jobs.
+both sides. The models are timed with each input of a gate switching on its
+own, as sign-off's timer times them; timed with inputs that carry one signal
+switching together, the SS model of run 024's identical layout gave
+``net_rst_n`` a rising hold slack 8.1 ps below the flat timing, and the
+check failed (PME Force Unit: Tools, section 6).
 
 ``make check-views-cases`` spoils copies of the committed views, and the
 check must refuse each of them with the message that the case expects. The

@@ -54,6 +54,11 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
                      products
    023   0fd6a02     whole          +40.4      0         +11.2    0         0      14,864      102,179
                      sign-off FAIL
+   024   95e799f     whole          +34.8      0         +11.0    0         0      14,953      103,922
+                     sign-off OPEN
+   025   b059aea     whole          +34.8      0         +11.0    0         0      14,953      103,922
+                     sign-off,
+                     release FAIL
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
@@ -90,3 +95,5 @@ figures after repair, at SS for setup and at FF for hold.
 * 021_eco1_signoff.rst: the ECO script on release 1.3's database, its frozen check and goals, and the sign-off of both releases from a clean checkout
 * 022_products.rst: cells by unit and kind, the product trial, the three attempts at the cell target and the product comparison
 * 023_release20.rst: release 2.0 from a clean checkout, the spare cells, the pins kept from release 1.3, and the open goals
+* 024_gated_macros.rst: the macro clock gates that met the power goal, the view check's miss, the E6 bench, and release 2.0 from a clean checkout again
+* 025_release20.rst: the timing models timed as sign-off times them, release 2.0 from a clean checkout with its release run, and the proof of the routed netlist
