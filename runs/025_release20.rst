@@ -117,7 +117,15 @@ rule takes as a failure. The proof now runs in ``make own-checks``; the own
 checks of the working build, with it, are listed in
 runs/excerpts/025_own_checks_routed.txt.
 
-5 Not checked
+5 CI
+====
+
+CI (``.ci/run`` with an empty HOME, which runs ``make ci``) passed 10 of
+10 steps on a clean clone of commit 6b6b51f in 14 minutes, and again on
+a clean clone of commit a5be175, which changes only the README, in 14
+minutes.
+
+6 Not checked
 =============
 
 * DRC: the flow's deck ran on 131 of the 651 windows that the command
