@@ -195,8 +195,10 @@ module fft_link
   logic       credit_held;
   logic       credit_take;
 
+  // A credit taken at the first edge with rst_n high arrives while
+  // core_reset is still high, so the reset loads it rather than clearing it.
   always_ff @(posedge clk) begin
-    tx_credit_pin <= fft_tx_credit;
+    tx_credit_pin <= rst_n & fft_tx_credit;
   end
 
   // A credit is taken when a beat is requested from the grid array or
@@ -205,8 +207,8 @@ module fft_link
 
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
-      tx_credits  <= '0;
-      credit_held <= 1'b0;
+      tx_credits  <= {5'd0, tx_credit_pin};
+      credit_held <= tx_credit_pin;
     end else begin
       if (tx_credit_pin && !credit_take) begin
         tx_credits <= tx_credits + 6'd1;

@@ -58,7 +58,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 # The sign-off bench takes twelve runs within 40 s, so the network reset
 # cases stay here: a second reset in each cycle of the handshake, the late
 # request, power-up at both ratio ends with either reset last, and the reset
-# sweep at the other ratios. make bench runs these as well.
+# sweep at the other ratios, and an engine with one buffer place whose
+# credit is high through the reset. make bench runs these as well.
 [[extra_bench]]
 top       = "pme_tb"
 files     = ["tb/net_source.sv", "tb/force_sink.sv",
@@ -84,7 +85,8 @@ plusargs  = ["+test=sweep +ratio=0.125",
             "+test=power_up +ratio=8 +assert_last=core +release_last=core +verilator+rand+reset+2",
             "+test=power_up +ratio=8 +assert_last=core +release_last=network +verilator+rand+reset+2",
             "+test=power_up +ratio=8 +assert_last=network +release_last=core +verilator+rand+reset+2",
-            "+test=power_up +ratio=8 +assert_last=network +release_last=network +verilator+rand+reset+2"]
+            "+test=power_up +ratio=8 +assert_last=network +release_last=network +verilator+rand+reset+2",
+            "+test=forwarding +credit_in_reset=1"]
 
 # ============================================================================
 # Targets of release 2.0

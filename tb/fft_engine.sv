@@ -35,6 +35,7 @@ module fft_engine #(
   int  drain_stall   = 0;
   int  send_stall    = 0;
   int  turnaround    = 8;
+  bit  credit_in_reset = 1'b0;
 
   // Transfer state
   phase_t  phase         = GRIDS;
@@ -199,7 +200,17 @@ module fft_engine #(
         complain($sformatf("a buffer of %0d beats breaks the limit of 63 credits", buffer_depth));
       buffer_level = 0;
       send_credits = 0;
-      fft_tx_credit <= 1'b0;
+
+      // A credit held high through the reset is handed out at the first
+      // edge at which rst_n is seen high, as an engine whose credit output
+      // follows its reset within the cycle does.
+      if (credit_in_reset) begin
+        fft_tx_credit <= 1'b1;
+        credits_due = buffer_depth - 1;
+      end else begin
+        fft_tx_credit <= 1'b0;
+      end
+
       fft_rx_valid  <= 1'b0;
       fft_rx_last   <= 1'($urandom);
       fft_rx_data   <= junk();

@@ -29,6 +29,7 @@ module pme_tb;
   int    passes          = 2;
   string second_kind     = "all";
   int    watchdog_cycles = 400000;
+  int    credit_in_reset = 0;
   bit    settings_done   = 1'b0;
 
   initial begin
@@ -47,6 +48,8 @@ module pme_tb;
     void'($value$plusargs("passes=%d", passes));
     void'($value$plusargs("second_kind=%s", second_kind));
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    void'($value$plusargs("credit_in_reset=%d", credit_in_reset));
+    engine.credit_in_reset = credit_in_reset != 0;
     // N/T, with T kept
     if ($value$plusargs("ratio=%f", ratio))
       net_period_ns = ratio * period_ns;
