@@ -141,9 +141,12 @@ order. Cycle counts are for two lanes per grid.
    gather                 mode packet, gather                             32 cycles per particle
    =====================  ==============================================  ==============================
 
-The three packets of a mode are applied only in order of arrival. Particles are
-sent by the network twice, once after the clear-and-spread packet and once
-after the gather packet.
+The three packets of a mode are applied only in order of arrival. Once a
+clear-and-spread packet has been applied, a mode packet out of the order of
+the table, such as a gather straight after a spread or two transforms in a
+row, is still applied, and its phase acts on the grids as they stand.
+Particles are sent by the network twice, once after the clear-and-spread
+packet and once after the gather packet.
 
 4.2 Admission of records
 ------------------------
@@ -163,7 +166,8 @@ The record at the head of the input FIFO is handled as follows.
 
 * A particle record is moved into the particle buffers if the mode last applied
   is clear-and-spread or gather and its clear is done. It waits while the clear
-  of a clear-and-spread packet runs, or while the particle buffers are full.
+  of a clear-and-spread packet runs, or while the particle buffers, which hold
+  512 records, are full.
 * A particle record is removed and discarded if the mode last applied is
   transform, or no mode has been applied since a reset (section 6).
 
@@ -205,13 +209,15 @@ The outcome where two requests meet on one resource is given below.
 -----------
 
 Both directions use one credit per beat. The transmit side holds no credit
-after ``rst_n`` and sends a beat only while it holds one. Each cycle with
-``fft_tx_credit`` high adds one credit. The engine must not hand out more than
-63 credits at once.
+when ``rst_n`` rises and sends a beat only while it holds one. Each cycle with
+``fft_tx_credit`` high adds one credit, from the first clk edge at which
+``rst_n`` is seen high. The engine must not hand out more than 63 credits at
+once.
 
 The receive side has a buffer of 8 beats. After ``rst_n`` the block returns its
-8 credits on ``fft_rx_credit``, one per cycle, and then one for each beat that
-leaves the buffer. The engine sends a beat only while it holds a credit.
+8 credits on ``fft_rx_credit`` in 8 consecutive cycles, the first sampled at
+the fourth clk edge at which ``rst_n`` is seen high, and then one for each beat
+that leaves the buffer. The engine sends a beat only while it holds a credit.
 
 The engine's end of the link is reset by the same ``rst_n`` as the block. This
 is an integration rule: while ``rst_n`` is low the block drives
@@ -223,7 +229,10 @@ is an integration rule: while ``rst_n`` is low the block drives
 
 Four transfers run in each transform. The block marks the last beat of each of
 its own transfers with ``fft_tx_last``. A receive transfer ends after its
-stated beat count, or earlier at a beat that carries ``fft_rx_last``.
+stated beat count, or earlier at a beat that carries ``fft_rx_last``. When the
+spectra transfer ends early, the scaled spectra transfer has one beat for each
+spectral beat received, and its last beat carries ``fft_tx_last``. Grid words
+that an early-ended potential transfer does not write keep their contents.
 
 .. table:: Transfers of a transform
 
@@ -247,6 +256,10 @@ spectral point with local indices kx = m[3:0], ky = m[7:4], kz = m[11:8]. Bits
 [127:96] those for grid B. Bits [255:128] are sent as zero and ignored on
 receipt.
 
+The FFT engine's forward transform is exp(-2 pi i k n / 32) on each axis.
+Only with that sign does the phase factor exp(-i pi p / 32) refer grid B's
+spectrum to grid A's points (PME Force Unit: Design Plan, section 3.4).
+
 6 Resets
 ========
 
@@ -255,15 +268,16 @@ receipt.
 
 Each reset is synchronous and active low, and clears its own domain. The
 minimum lengths below cover the port register and the reset fan-out register
-of each domain.
+of each domain, and that of ``rst_n`` also covers a network reset handshake
+that the core reset meets (section 6.3).
 
 .. table:: Resets
 
    ==============  =================  ========================================================
    Reset           Minimum length     Effect
    ==============  =================  ========================================================
-   ``rst_n``       4 clk cycles       clears the core: sequencer, particle buffers, spline,
-                                      lanes, bank units, k-space unit, force unit, FFT link
+   ``rst_n``       4 clk cycles plus  clears the core: sequencer, particle buffers, spline,
+                   4 net_clk cycles   lanes, bank units, k-space unit, force unit, FFT link
    ``net_rst_n``   4 net_clk cycles   clears the network side and empties both FIFOs
    ==============  =================  ========================================================
 
@@ -280,126 +294,52 @@ cleared.
 A network reset alone empties both FIFOs through a request and acknowledge
 handshake with the core side, so that no synchronizer samples a pointer while it
 is cleared. The request is raised at the first edge at which ``net_rst_n`` is
-seen low and is held while the reset lasts. The core side takes no record from
-the input FIFO and writes no force into the force FIFO from 3 clk cycles after
-that edge until both FIFOs have been emptied. On the request the core ends a
-spread or gather phase: it discards the particle buffers, lets the particle in
-the lanes finish without writing its force, and returns to the state with no
-mode applied. A transform that is running completes unchanged.
-``net_in_ready`` and ``net_out_valid`` stay low from the first edge at which
-``net_rst_n`` is seen low until the handshake has ended, which takes at most
-120 clk cycles plus 12 net_clk cycles after ``net_rst_n`` rises. At any
-clock ratio, ``net_in_ready`` is still low at each of the first 8 edges at
-which ``net_rst_n`` is seen high.
+seen low. A reset that meets the release phase of a handshake raises it
+instead at the first edge at which that handshake's acknowledge is seen low
+(section 6.3). The request is held while the reset lasts. The core side takes
+no record from the input FIFO and writes no force into the force FIFO from at
+most 3 clk cycles after the request rises until both FIFOs have been emptied.
+On the request the core ends a spread or gather phase: it discards the particle
+buffers, lets the particle in the lanes finish without writing its force, and
+returns to the state with no mode applied. A transform that is running
+completes unchanged. ``net_in_ready`` and ``net_out_valid`` stay low from the
+first edge at which ``net_rst_n`` is seen low until the handshake has ended,
+which takes at most 123 clk cycles plus 16 net_clk cycles after ``net_rst_n``
+rises. After a network reset alone, ``net_in_ready`` is still low at each of
+the first 8 edges at which ``net_rst_n`` is seen high. A core reset that begins
+during the handshake can open the ports earlier (section 6.3).
 
-Both resets together clear both domains. The handshake then completes while
-``rst_n`` is still low or after it rises, and the bound above counts from the
-later of the two resets rising. At power-up, when no register holds a known
-value, both resets must go low within 2 clk cycles of each other and be held
-for at least their minimum lengths. ``net_in_ready`` and ``net_out_valid`` are
-then known from the first cycle after the minimum lengths.
+Both resets together clear both domains. The handshake then ends only after
+both have risen (section 6.3), and the bound above counts from the later of the
+two rising. When both resets are applied after power-up, each must last its
+own minimum length. At power-up, when no register holds a known value, both
+resets must be low together for at least 4 clk cycles plus 4 net_clk cycles.
+``net_in_ready`` and ``net_out_valid`` are then known from the first cycle
+after that overlap.
 
 A transfer can still take place at the first edge at which a reset is sampled
 low, because the port registers load their reset values at that edge. None
 takes place after it. A record taken at the first edge at which ``net_rst_n``
-is seen low, or at the edge before it, is discarded with the input FIFO,
-because the request reaches the core no later than the record. A record taken
-earlier may still be applied. A network reset that meets a running transform
-leaves the mode at transform, so the next configuration packet waits for the
-transform to end. The input FIFO and the force FIFO hold 8 records each, so
-up to 8 records are accepted during a core reset alone, and up to 8 forces
-plus the one in the output register still leave after it.
+is seen low is discarded with the input FIFO. A record taken at the edge before
+may be applied or discarded, because its write pointer and the request cross in
+separate synchronizers. A record taken earlier may still be applied. A network
+reset that meets a running transform leaves the mode at transform, so the next
+configuration packet waits for the transform to end. The input FIFO and the
+force FIFO hold 8 records each, so up to 8 records are accepted during a core
+reset alone, and up to 8 forces plus the one in the output register still
+leave after it.
 
 6.2 Clock ratio
 ---------------
 
-The rules of section 6.1 hold while the ``net_clk`` period N lies between 1.25
-and 2 times the ``clk`` period T. At the present T of 937.5 ps that is 1,172 ps
-to 1,875 ps, and the present N of 1,250 ps is a ratio of 1.33. Each limit
-compares a path counted in cycles of one clock with a path counted in cycles
-of the other. Every synchronizer in the block has two stages. The conditions
-are listed below.
+The rules of section 6.1 hold at every ratio N/T of the ``net_clk`` period N
+to the ``clk`` period T from 1/8 to 8. At the present T of 937.5 ps that is a
+net_clk period of 117.2 ps to 7,500 ps, and the present N of 1,250 ps is a
+ratio of 1.33. No rule compares a count of cycles of one clock with a count of
+the other (section 6.3).
 
-.. table:: Conditions on the clock ratio
-
-   ==================================================  ===============  ==============
-   Condition                                           Requirement      Ratio N/T
-   ==================================================  ===============  ==============
-   An acknowledge left from an earlier request has     3 T < 4 N        above 0.75
-   fallen before the network side first reads it
-   At power-up with the network reset falling last,    2 T + N <= 4 T   at most 2
-   the core sees the request before its reset ends
-   At power-up with the core reset falling last, the   5 T <= 4 N       at least 1.25
-   acknowledge is known before it is first read
-   FIFO pointers, fill levels and ``net_in_ready``     none             any
-   ==================================================  ===============  ==============
-
-The request is held for at least 6 net_clk cycles, the 4 of the minimum
-network reset and 2 more until the reset register falls. The network side
-then first reads the acknowledge that its synchronizer took at the fourth
-edge after the request rose. If the core saw the earlier request fall, it
-drops that acknowledge at most 3 clk cycles after the new request rises, 2
-for the request synchronizer and 1 for the acknowledge register. If it never
-saw the fall, its pointers stayed cleared and the acknowledge is valid.
-
-At power-up no register holds a known value, and the resets may fall up to 2
-clk cycles apart. When the network reset falls last, the first edge that sees
-it low can come up to 2 T + N after the first clk edge that sees the core
-reset low. The request synchronizer must take the request by the fourth clk
-edge after that one, so that the core is held from the fifth, where the core
-reset register falls. When the core reset falls last, its first edge seen low
-can come 3 T after the network reset's. The acknowledge register is known
-from the second clk edge after that, and it must be known before the fourth
-net_clk edge, at which the synchronizer takes the value that the network side
-first reads.
-
-The FIFOs set no limit. Each pointer crosses in Gray code, and each side
-computes its fill level from a late copy of the other side's pointer, which
-can only hide space or records. ``net_in_ready`` counts the record in the port
-register and the one that may be taken at the same edge, and the sequencer
-reserves a force FIFO place for every gather particle in the lanes, so the
-depth of 8 limits only the throughput. The remaining figures of section 6.1
-hold at any ratio. The core sees the request within 3 clk cycles, the bound
-on the length of the handshake counts each clock's own cycles, and the 8 edges
-before ``net_in_ready`` rises hold even with no delay in the core.
-
-6.3 ECO 1: any clock ratio
---------------------------
-
-ECO 1 changes the network reset handshake of release 1.3 so that the reset
-rules hold at every ratio N/T from 1/8 to 8. Ports, pins, FIFOs and the
-effects of each reset are unchanged. The rules of both releases are compared
-below, and sections 6.1 and 6.2 stay as the rules of release 1.3.
-
-.. table:: Reset rules of release 1.3 and of ECO 1
-
-   ==========================  =============================  ==================================
-   Rule                        Release 1.3                    ECO 1
-   ==========================  =============================  ==================================
-   Clock ratio N/T             1.25 to 2                      1/8 to 8
-   ``rst_n`` alone             4 clk cycles                   4 clk cycles plus 4 net_clk cycles
-   ``net_rst_n`` alone         4 net_clk cycles               4 net_clk cycles
-   Both at power-up            low within 2 clk cycles of     low together for at least 4 clk
-                               each other, each held for      cycles plus 4 net_clk cycles
-                               its minimum length
-   Request                     raised at the first edge at    the same while the acknowledge is
-                               which ``net_rst_n`` is seen    seen low, which it is but in the
-                               low                            release phase, and otherwise at
-                                                              the first edge at which it is
-   Acknowledge at power-up     known once the request is      low from the first clk edge at
-                               known in the core              which ``rst_n`` is seen low
-   Core off both FIFOs         from at most 3 clk cycles      the same
-                               after the request rises
-   ``net_in_ready`` and        low from the first edge at     the same
-   ``net_out_valid``           which ``net_rst_n`` is seen
-                               low until the handshake ends
-   ``net_in_ready`` after      low at each of the first 8     the same for a network reset
-   ``net_rst_n`` rises         edges at which it is seen      alone, and not kept when a core
-                               high                           reset falls in its handshake
-   Handshake length            120 clk plus 12 net_clk        123 clk plus 16 net_clk cycles
-                               cycles after the later reset   after the later reset rises
-                               rises
-   ==========================  =============================  ==================================
+6.3 Derivation of the rules
+---------------------------
 
 The handshake has four phases on the network side. In the request phase the
 request is high and the network side waits for the acknowledge. The cleared
@@ -408,56 +348,47 @@ the request is low and the network side waits for the acknowledge to fall,
 after which the ports open. The core side neither clears its pointers nor
 acknowledges while the ``rst_n`` pin is low. Otherwise it raises the
 acknowledge once it has ended its phase, or at once while its core reset
-register is still high, and drops it when it sees the request low, as in
-release 1.3.
+register is still high, and drops it when it sees the request low.
 
 A network reset in the request or cleared phase does not restart the
 handshake. The request stays high, the link returns to the request phase, and
 once the reset register has fallen the network side waits for the acknowledge
 to be seen high again, so an acknowledge seen before the reset does not count.
 An acknowledge that is still high answers at once, and the network pointers
-are cleared again. The
-request rises only while the acknowledge is seen low, so a network reset in
-the release phase keeps the request low until the acknowledge is seen low,
-because the core may still hold the acknowledge of the request that has just
-fallen. The request then rises again, whether or not the
-reset has ended, and a whole handshake follows. Like ``net_rst_n`` for the request,
-``rst_n`` reaches the acknowledge register and the core-side pointer clear at
-the pin, without the core reset register between.
+are cleared again. The request rises only while the acknowledge is seen low,
+so a network reset in the release phase keeps the request low until the
+acknowledge is seen low, because the core may still hold the acknowledge of
+the request that has just fallen. The request then rises again, whether or not
+the reset has ended, and a whole handshake follows. Like ``net_rst_n`` for the
+request, ``rst_n`` reaches the acknowledge register and the core-side pointer
+clear at the pin, without the core reset register between.
 
 A core reset that begins during a handshake holds the acknowledge low. In the
 request phase the network side then waits for the core reset to end. In the
 cleared and release phases it can see the acknowledge fall before the core has
 seen the request low, and open its ports early. Both FIFOs were emptied in the
 cleared phase and the core is held by its reset, so no record is lost or
-repeated, but the 8 edges of the table are not kept. When both resets are
-applied after power-up, each must last its own minimum length. A record taken
-at the edge before the first edge at which ``net_rst_n`` is seen low may be
-applied or discarded, because its write pointer and the request cross in
-separate synchronizers, and this holds for release 1.3 as well.
+repeated, but the 8 edges of section 6.1 are not kept.
 
-The limits of ECO 1 are derived below. Every synchronizer has two stages, and
-a signal that changes just after an edge is taken by the second edge after the
-change, so a synchronizer passes it within 2 cycles plus 1 for the phase.
+The rules are derived below. Every synchronizer has two stages, and a signal
+that changes just after an edge is taken by the second edge after the change,
+so a synchronizer passes it within 2 cycles plus 1 for the phase.
 
 - *Stale acknowledge.* The request rises only while the acknowledge is seen
   low. The core drops the acknowledge only after it has seen the request low,
   or while ``rst_n`` is low, and raises it again only while it sees the request
   high, so an acknowledge seen high after the request has risen answers that
-  request at any ratio. Release 1.3 raised the request at once and relied on 3 T < 4 N
-  instead. A core that saw the old request low drops that acknowledge within
-  2 clk cycles of the new request's rise, so the fault can occur where
-  2 T > 4 N. In the bench it showed at N/T of 0.4 and below.
+  request at any ratio.
 - *Core reset alone, 4 clk plus 4 net_clk cycles.* A core reset that begins
   just after the core has raised the acknowledge can let the network side see
   that acknowledge, pass through the cleared phase, lower the request and then
   see the acknowledge low, held so by ``rst_n``. The request falls at most 4
   net_clk cycles after the acknowledge rose. The core must see it low before
   the first clk edge at which ``rst_n`` is seen high, or it would raise the
-  acknowledge again while the ports are open. It sees the fall within 3 clk
-  cycles, so the reset must last 3 clk cycles plus 4 net_clk cycles, and 4 clk
-  cycles plus 4 net_clk cycles leave one clk cycle to spare. The 4 clk cycles
-  of release 1.3 are kept for the core reset register.
+  acknowledge again, and clear its FIFO pointers, while the ports are open. It
+  sees the fall within 3 clk cycles, so the reset must last 3 clk cycles plus
+  4 net_clk cycles, and 4 clk cycles plus 4 net_clk cycles leave one clk cycle
+  to spare.
 - *Network reset alone, 4 net_clk cycles.* The request, once raised, is held
   until the acknowledge is seen, whatever the length of the reset, so the
   handshake adds nothing to the 4 cycles of the port and reset registers.
@@ -479,14 +410,24 @@ change, so a synchronizer passes it within 2 cycles plus 1 for the phase.
   The request fell before the reset began, the core drops the acknowledge
   within 3 clk cycles of that, and the network side sees it low within 4
   net_clk cycles more, 3 through its synchronizer and 1 for the link state
-  register. The reset lasts at least 4 net_clk cycles, so the
-  request rises at most 3 clk cycles after ``net_rst_n`` rises, where in
-  release 1.3 it rose at least 4 net_clk cycles before. The bound of release
-  1.3 grows by those 3 clk cycles and 4 net_clk cycles.
+  register. The reset lasts at least 4 net_clk cycles, so the request rises at
+  most 3 clk cycles after ``net_rst_n`` rises, where a request raised at the
+  first edge at which ``net_rst_n`` is seen low rises at least 4 net_clk cycles
+  before. A handshake whose request rises with the reset ends at most 120 clk
+  cycles plus 12 net_clk cycles after the reset rises, and the bound adds
+  those 3 clk cycles and 4 net_clk cycles.
+- *FIFOs.* Each pointer crosses in Gray code, and each side computes its fill
+  level from a late copy of the other side's pointer, which can only hide
+  space or records. ``net_in_ready`` counts the record in the port register
+  and the one that may be taken at the same edge, and the sequencer reserves a
+  force FIFO place for every gather particle in the lanes, so the depth of 8
+  limits only the throughput.
 - *Clock ratio.* No derivation above compares a count of one clock with a
-  count of the other, so the rules hold at any ratio. The one rule that does
-  not, the 8 edges of the table, is stated for a network reset alone. The bench checks them at
-  N/T of 1/8, 0.75, 1.0, 1.33, 2.5 and 8.
+  count of the other, so the rules hold at any ratio. The core sees the
+  request within 3 clk cycles, the bound on the length of the handshake counts
+  each clock's own cycles, and the 8 edges before ``net_in_ready`` rises hold
+  even with no delay in the core. The bench checks the rules at N/T of 1/8,
+  0.75, 1.0, 1.33, 2.5 and 8.
 
 7 Scan
 ======

@@ -125,7 +125,9 @@ spectra:
 * Br' = wrap32((Pr * G) >>> 24), Bi' = wrap32((Pi * G) >>> 24)
 
 The sums inside Pr and Pi are formed at full width before the shift. The phase
-factor is exp(-i pi p / 32), which refers grid B's spectrum to grid A's points.
+factor is exp(-i pi p / 32), which refers grid B's spectrum to grid A's points
+with the FFT engine's sign convention (PME Force Unit: Interface
+Specification, section 5.2).
 
 3.5 Gather
 ----------
@@ -149,7 +151,9 @@ For each lane L and each row (j, k) of its points, over the in-tile points i
 of the lane's part of the row, with phi the potential read from that lane's
 grid:
 
-* S0 = wrap32(sum of (phi * wx_i) >>> 16), S1 = wrap32(sum of (phi * dx_i) >>> 16)
+* S0 = wrap32(sum over i of ((phi * wx_i) >>> 16)) and
+  S1 = wrap32(sum over i of ((phi * dx_i) >>> 16)), each product shifted
+  before the sum
 * fe = (wy_j * wz_k) >>> 16, fy = (dy_j * wz_k) >>> 16, fz = (wy_j * dz_k) >>> 16,
   each kept to 18 bits
 * E += (S0 * fe) >>> 16, Gx += (S1 * fe) >>> 16, Gy += (S0 * fy) >>> 16,
@@ -458,25 +462,15 @@ The core side reads and writes the FIFOs only while it sees neither the request
 nor its own acknowledge.
 
 The request is raised from the ``net_rst_n`` pin at the first edge at which it
-is low, two cycles before ``net_reset`` rises, and is held until ``net_reset``
-falls. The network side does not read the acknowledge in that time, which is at
-least six net_clk cycles (7.5 ns). An acknowledge left from an earlier request
-falls at most 3 clk cycles after the new request rises and is seen by the
-network side at most 3 net_clk cycles later (6.6 ns in all), so it has fallen
-before it is read. The pin also gives the link state a known value from the
-first edge after power-up, and the core sees the request within 3 clk cycles,
-before a core reset of minimum length ends.
-
-That argument compares net_clk cycles with clk cycles and holds only for N/T
-between 1.25 and 2 (PME Force Unit: Interface Specification, section 6.2). ECO 1
-removes the comparison (section 6.3 of the same). The request rises only while
-the acknowledge is seen low, so a reset in the release phase holds it low until
+is low, one cycle before ``net_reset`` rises, and is held until ``net_reset``
+has fallen and the acknowledge is seen high. It rises only while the
+acknowledge is seen low, so a reset in the release phase holds it low until
 then, and a register of its own (``link_rearm``) raises it once the
-acknowledge has fallen. The core side neither clears its pointers nor
+acknowledge has fallen. An acknowledge seen high after the request has risen
+therefore answers that request. The core side neither clears its pointers nor
 acknowledges while the ``rst_n`` pin is low, which makes the acknowledge known
-at power-up. The change is one register on chain 8 and nine gates in
-``net_rx``, placed beside the link state and the acknowledge registers of
-release 1.3's routed database by ``eco/layout.tcl``.
+at power-up. No step compares a count of net_clk cycles with one of clk
+cycles (PME Force Unit: Interface Specification, sections 6.2 and 6.3).
 
 The interval between two ``acc_valid`` strobes is at least 11 cycles, because
 the force unit shares one 32x32 multiplier. The k-space unit's latency is five
