@@ -45,21 +45,20 @@ extracts them, with the kit's via resistances. The constraints are read in
 the timer that sign-off uses, on the linked netlist, so that the port
 budgets count from the same reference registers. A step is redone when the
 hash of its inputs changes. The steps and their times on the layout of
-commit a6b71f6 are listed below.
+release 2.0 (run 026), with four sessions side by side, are listed below.
 
 .. table:: Steps of make views
 
    ==============  ========  ================================================  ============
    Step            Sessions  Reads                                             Time each
    ==============  ========  ================================================  ============
-   abstract        1         final DEF                                         2 s
-   parasitics      3         final DEF, the corner's Liberty files             55 s
-   constraints     6         netlist, SPEF, constraints/func.sdc or shift.sdc  110 s
-   model           3         final DEF, SPEF, functional stand-alone SDC       11 s
+   abstract        1         final DEF                                         3 s
+   parasitics      3         final DEF, the corner's Liberty files             87 to 93 s
+   constraints     6         netlist, SPEF, constraints/func.sdc or shift.sdc  165 to 183 s
+   model           3         final DEF, SPEF, functional stand-alone SDC       16 to 17 s
    ==============  ========  ================================================  ============
 
-With four jobs (``make -j4 views``) the whole build took 4 minutes 50
-seconds.
+With four jobs (``make -j4 views``) the whole build took about 6 minutes.
 
 3 LEF abstract
 ==============
@@ -109,21 +108,22 @@ minimum output delay, and the early arrival for the other two, as the timer
 does. The files source nothing, set no driving cell, because the top's own
 cells drive the pins, and keep the clocks, uncertainty, propagated clocks,
 loads, derates, case analysis and crossing exceptions. The reference
-registers and their arrivals are listed below. They are the same in both
-modes.
+registers and their arrivals on the layout of release 2.0 (run 026) are
+listed below. They are the same in both modes.
 
 .. table:: Reference registers and clock arrivals
 
    ======  =========  ==============================================================  ========  ========
    Corner  Clock      Reference register                                              Early     Late
    ======  =========  ==============================================================  ========  ========
-   SS      clk        ``u_kspace/g_scale[3].u_scale.g_levels.g_depth[0]``             401.6 ps  470.2 ps
-                      ``.stored[0][1][26]$_DFF_P_``
-   SS      net_clk    ``u_net_rx/u_input_fifo.g_entry[0].word[53]$_DFF_P_``           201.5 ps  239.8 ps
-   TT      clk        ``u_net_rx/particle_data[104]$_DFF_P_``                         289.6 ps  333.6 ps
-   TT      net_clk    ``u_net_rx/net_out_data[48]$_DFF_P_``                           141.6 ps  167.0 ps
-   FF      clk        ``u_fft_link/g_rx_entry[1].entry_data[166]$_DFF_P_``            222.8 ps  259.7 ps
-   FF      net_clk    ``u_net_rx/u_input_fifo.g_entry[2].word[57]$_DFF_P_``           107.7 ps  126.5 ps
+   SS      clk        ``u_fft_link/g_rx_entry[3].entry_data[58]$_DFF_P_``             459.4 ps  539.1 ps
+   SS      net_clk    ``u_net_rx/u_input_fifo.g_entry[1].word[19]$_DFF_P_``           185.8 ps  222.6 ps
+   TT      clk        ``u_grid_array/g_grid[1].g_lane[0].u_lane/g_product[0]``        331.2 ps  383.5 ps
+                      ``.parts[9]$_DFF_P_``
+   TT      net_clk    ``u_net_rx/u_input_fifo.g_entry[1].word[85]$_DFF_P_``           131.5 ps  156.7 ps
+   FF      clk        ``u_grid_array/g_grid[0].u_bank/g_bank[1]``                     256.1 ps  297.4 ps
+                      ``.write_data[32]$_SDFF_PP0_``
+   FF      net_clk    ``u_net_rx/u_input_fifo.g_entry[6].word[112]$_DFF_P_``          101.5 ps  119.7 ps
    ======  =========  ==============================================================  ========  ========
 
 Input slacks with these files equal the signed-off ones at every corner
@@ -148,31 +148,28 @@ missing or cannot be read. It also fails unless the LEF's signal pins and
 the pins of each Liberty file equal the ports of the RTL top in name, width
 and direction, the LEF has ``VDD`` and ``VSS`` on M9 alone, and the SDC
 files hold no source command, reference pin or driving cell. The worst
-differences on the layout of release 2.0 (run 025, commit b059aea) are
-listed below, as the model's slack less the flat one.
+differences on the layout of release 2.0 (run 026) are listed below, as the
+model's slack less the flat one.
 
-.. table:: Worst difference between model and flat timing, run 025
+.. table:: Worst difference between model and flat timing, run 026
 
    ======  =========  =========  =======================  =======================
    Corner  Setup      Hold       Clock-to-output, late    Clock-to-output, early
    ======  =========  =========  =======================  =======================
-   SS      +0.28 ps   -0.30 ps   -1.58 ps                 -0.56 ps
-   TT      +0.18 ps   -0.20 ps   -1.04 ps                 -0.38 ps
-   FF      +0.15 ps   -0.18 ps   -0.75 ps                 -0.29 ps
+   SS      -0.20 ps   -0.17 ps   -1.34 ps                 -0.95 ps
+   TT      +0.16 ps   -0.18 ps   -0.89 ps                 -0.46 ps
+   FF      +0.14 ps   -0.14 ps   -0.86 ps                 -0.27 ps
    ======  =========  =========  =======================  =======================
 
 Each corner compares 401 inputs and 398 outputs. ``scan_en`` is untimed on
 both sides. The models are timed with each input of a gate switching on its
-own, as sign-off's timer times them; timed with inputs that carry one signal
-switching together, the SS model of run 024's identical layout gave
-``net_rst_n`` a rising hold slack 8.1 ps below the flat timing, and the
-check failed (PME Force Unit: Tools, section 6).
+own, as sign-off's timer times them (PME Force Unit: Tools, section 6).
 
 ``make check-views-cases`` spoils copies of the committed views, and the
 check must refuse each of them with the message that the case expects. The
 cases are a model whose clock-to-output arc of ``fft_tx_data[0]`` is 10 ps
-late, refused at -11.4 ps with the top's 5% derate, and a LEF without the
-pin ``net_in_valid``.
+late, refused at -11.5 ps with the top's 5% derate (run 026), and a LEF
+without the pin ``net_in_valid``.
 
 7 Cell list
 ===========
@@ -183,17 +180,17 @@ OAI33xp33, NAND4xp25, NAND4xp75, NOR4xp25, NOR4xp75, MAJx2, MAJx3, MAJIxp5
 and FAx1 in each of the L, R and SL flavours (36 cells), and all 33 SLVT
 sequential cells, which are the flip-flops, scan flip-flops, latches and
 clock gates. The shares of each threshold voltage in the final netlist are
-listed below, out of 120,092 standard cells with tap, fill and decap cells
-not counted.
+listed below, out of the 117,800 standard cells of run 026, with tap, fill
+and decap cells not counted.
 
 .. table:: Threshold voltages of the final netlist
 
    ==========  ==========  ======
    Flavour     Instances   Share
    ==========  ==========  ======
-   LVT         41,536      34.6%
-   RVT         63,196      52.6%
-   SLVT        15,360      12.8%
+   LVT         35,160      29.8%
+   RVT         70,744      60.1%
+   SLVT        11,896      10.1%
    ==========  ==========  ======
 
 The SLVT share is well under the limit of 32%.
