@@ -59,7 +59,13 @@ give. Area is the standard-cell area in um2 (macros 19,663 um2 on top).
    025   b059aea     whole          +34.8      0         +11.0    0         0      14,953      103,922
                      sign-off,
                      release FAIL
+   026   f3063fa     whole          +35.8      0         +10.1    1         0      14,504      102,190
+                     sign-off,
+                     release FAIL
    ====  ==========  =============  =========  ========  =======  ========  =====  ==========  ========
+
+Run 026's overflow is one gcell edge on M4 one track over its adjusted
+capacity, with free tracks left, and its detailed routing ended clean.
 
 Runs 005 and 006 give the router's figures with its own extraction; run 006's
 sign-off figures are in its record. The DRC column counts the router's
@@ -97,3 +103,4 @@ figures after repair, at SS for setup and at FF for hold.
 * 023_release20.rst: release 2.0 from a clean checkout, the spare cells, the pins kept from release 1.3, and the open goals
 * 024_gated_macros.rst: the macro clock gates that met the power goal, the view check's miss, the E6 bench, and release 2.0 from a clean checkout again
 * 025_release20.rst: the timing models timed as sign-off times them, release 2.0 from a clean checkout with its release run, and the proof of the routed netlist
+* 026_credit_release20.rst: the transmit credit counted at the end of the core reset, the new bench run, and release 2.0 laid out again and signed off from a clean checkout with its release run
