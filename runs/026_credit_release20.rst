@@ -142,7 +142,8 @@ equiv-routed`` in the own checks).
 ====
 
 CI (``.ci/run`` with an empty HOME) passed 10 of 10 steps on a clean clone
-of commit c6d8355 in 22 minutes, beside the release run.
+of commit c6d8355 in 22 minutes, beside the release run, and again on a
+clean clone of commit aa6e2c2 in 16 minutes.
 
 7 Not checked
 =============
