@@ -138,12 +138,20 @@ proofs of the placed and the routed netlist against the RTL passed
 (``make equiv-placed`` in 32 s on the working build and again in CI, ``make
 equiv-routed`` in the own checks).
 
+It was tried once more on 2026-12-25, on the same layout (final DEF sha256
+1adda7ca) with the same version of the command (``signoff run --only
+equiv``): 37 of the 116 spare flops were again undecided and every other
+register proved, so the row stays open.
+
 6 CI
 ====
 
 CI (``.ci/run`` with an empty HOME) passed 10 of 10 steps on a clean clone
 of commit c6d8355 in 22 minutes, beside the release run, and again on a
 clean clone of commit aa6e2c2 in 16 minutes.
+
+On 2026-12-25 CI passed 10 of 10 steps again on a clean clone of commit
+0f78211, whose change from aa6e2c2 is to the documents alone, in 17 minutes.
 
 7 Not checked
 =============
